@@ -254,3 +254,12 @@ views: $(VIEWS_DIR)/edec.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/edec_%.lib) $(FLOW_DI
 congestion-picture: $(FLOW_DIR)/final.odb flow/congestion_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion_picture.tcl 2>&1 | tee $(LOG_DIR)/congestion_picture.log
 	convert $(REPORT_DIR)/final_congestion.png -resize 1400x -colors 16 PNG8:doc/congestion.png
+
+# congestion map of the placement that global routing starts from, and the nets through the outlets
+.PHONY: congestion-placed outlet-report
+congestion-placed: $(FLOW_DIR)/6_cts.odb flow/congestion_picture.tcl
+	CONGESTION_STAGE=6_cts QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion_picture.tcl 2>&1 | tee $(LOG_DIR)/congestion_placed.log
+	convert $(REPORT_DIR)/6_cts_congestion.png -resize 1400x -colors 16 PNG8:$(REPORT_DIR)/6_cts_congestion_small.png
+
+outlet-report: $(FLOW_DIR)/6_cts.odb flow/outlet_report.tcl
+	$(PLACE_AND_ROUTE) flow/outlet_report.tcl 2>&1 | tee $(LOG_DIR)/outlet_report.log | grep '^outlets'

@@ -394,8 +394,8 @@ a die near 4,000 × 1,000 µm, which corresponds to *A*\ :sub:`std` ≈ 745,000 
 (about 23 µm² a cell). All positions below use that estimate.
 
 The south row sets a lower bound. It must end inside the second revision's
-core, so 0.95 *L* − 2\ *m*\ :sub:`x` ≥ 3,591 µm and *L* ≥ 3,802 µm. Below
-*A*\ :sub:`std` ≈ 554,000 µm² the die stays at 3,802 × 950 µm and the
+core, so 0.95 *L* − 2\ *m*\ :sub:`x` ≥ 3,711 µm and *L* ≥ 3,928 µm. Below
+*A*\ :sub:`std` ≈ 730,000 µm² the die stays at 3,928 × 982 µm and the
 utilization falls below 50%.
 
 Macro rows
@@ -431,11 +431,11 @@ decoder, and ``u_flag_queue`` sits midway between it and ``u_stage_hi``.
 An engine pair is 596.48 µm wide and 118.78 + 60 + 118.78 = 297.56 µm high.
 ``u_prob_hi`` faces the band. ``u_prob_lo`` faces a 60 µm channel under
 ``u_prob_hi``. The south row adds up as four pairs (2,385.92 µm),
-``u_handoff`` (685.49 µm) and five outlets of 80 µm (400 µm), 3,471.41 µm in
-all. The south pin gap of 120 µm brings it to 3,591 µm and takes the 67 south
-ports, which span about 96 µm at a pitch of 1.44 µm. The pairs lie at x ≈ 90,
-767, 2,249 and 2,925 µm, ``u_handoff`` at 1,443 µm and the south pin gap from
-2,129 to 2,249 µm, with the merge above it. The row ends at 3,601 µm, 188 µm
+``u_handoff`` (685.49 µm) and five outlets of 100 µm (500 µm), 3,571.41 µm in
+all. The south pin gap of 140 µm brings it to 3,711 µm and takes the 67 south
+ports, which span about 96 µm at a pitch of 1.44 µm. The pairs lie at x ≈ 110,
+807, 2,329 and 3,025 µm, ``u_handoff`` at 1,503 µm and the south pin gap from
+2,189 to 2,329 µm, with the merge above it. The row ends at 3,722 µm, 290 µm
 inside the second revision's core. Every macro keeps a halo of 4 µm.
 
 The logic band between the rows is 1,000 − 22.68 − 219.77 − 297.56 ≈ 460 µm
@@ -453,9 +453,14 @@ registers (58), about 120 hold cells and the tie cells for its constant pins,
 about 9,300 µm² in 35,800 µm² or 26%. About 110 nets leave it, half at each
 end. Metal3 and Metal5 run along it at a pitch of 0.42 µm, about 140 tracks
 each, which is more than twice the demand at any cross-section. The channel
-opens into an outlet at both ends. An outlet of 80 µm gives about 166 tracks on
+opens into an outlet at both ends. An outlet of 100 µm gives about 200 tracks on
 each of Metal2 and Metal4 (0.48 µm pitch) for the channel nets of the two
-engines beside it and the band's own traffic. With ``u_prob_hi`` R0 instead,
+engines beside it and the band's own traffic. The outlets were first 80 µm
+wide, with a south pin gap of 120 µm. Global routing then crowded the outlet
+between engines 2 and 3 and the top of the pin gap, because engine 2's channel
+opens west into the pin gap, which also carries the merge's wires to the south
+ports, and so sends most of its nets east. The wider outlets and pin gap route
+without overflow in the first revision and in a trial placement of the second. With ``u_prob_hi`` R0 instead,
 about 190 nets per engine would share a 45 µm channel whose ends touched the
 next macro, with no way out.
 

@@ -1,9 +1,10 @@
-# Routing congestion of the routed edec
+# Routing congestion of edec
 
 source flow/settings.tcl
 source flow/lefs.tcl
 set_thread_count 4
-read_def $flow_dir/final.def
+set stage [expr {[info exists ::env(CONGESTION_STAGE)] ? $::env(CONGESTION_STAGE) : "final"}]
+read_def $flow_dir/$stage.def
 
 # Drop the detailed wires and route the nets globally again. The DEF keeps no guides, which the
 # heat map reads, and the global router skips a net that already has wires.
@@ -21,11 +22,11 @@ dict for {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 file mkdir $flow_dir/reports
-global_route -verbose -allow_congestion -congestion_report_file $flow_dir/reports/final_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $flow_dir/reports/${stage}_congestion.rpt
 
 # draw the map over cells and macros, without the grid
 set hide {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Layers/TopMetal1 Layers/TopVia1 Layers/TopMetal2 Layers/TopVia2} {
   lappend hide -display_option [list $control false]
 }
-save_image -resolution 2 {*}$hide -display_option {{Heat Maps/Routing Congestion} true} $flow_dir/reports/final_congestion.png
+save_image -resolution 2 {*}$hide -display_option {{Heat Maps/Routing Congestion} true} $flow_dir/reports/${stage}_congestion.png

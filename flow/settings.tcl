@@ -38,10 +38,10 @@ set aspect 4.0
 set die_margin_x 10.08
 set die_margin_y 11.34
 set macro_halo 4.0
-set outlet_width 80.0
+set outlet_width 100.0
 set channel_height 60.0
 set north_gap 160.0
-set south_gap 120.0
+set south_gap 140.0
 
 # pins
 set pin_layer_ns Metal2
@@ -67,7 +67,7 @@ set strap_m5_macro_pitch 20.16
 
 # placement
 set place_density 0.45
-set outlet_density 20
+set outlet_density 10
 
 # Scan chains: chain 0 for fab_clk, the rest for clk. Synchronizer stages may sit inside a chain
 # but never at its end.
