@@ -58,12 +58,7 @@ initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y $core_right [expr {$margin_y + $core_height}]]
 
-# routing tracks on the cells' grid
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+source flow/tracks.tcl
 
 # Find one macro by the parts of its instance path, in order, so that no list of numbers names it.
 proc find_macro {args} {

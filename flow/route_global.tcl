@@ -2,7 +2,9 @@
 
 source flow/settings.tcl
 set_thread_count $layout_threads
-read_db $flow_dir/6_cts.odb
+# The second revision starts from its own placement stage.
+set start_stage [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "6_cts"}]
+read_db $flow_dir/$start_stage.odb
 source flow/corners.tcl
 source flow/fences.tcl
 set ::clock_tree_built 1
