@@ -42,7 +42,7 @@ $(SYNTH_DIR)/edec.v: design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPTS)
 synth: $(SYNTH_DIR)/edec.v
 
 # floorplan: die, macros, pins and blockages
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/edec.v flow/floorplan.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/edec.v flow/floorplan.tcl flow/tracks.tcl $(FLOW_SETTINGS) $(SDC_FILES)
 	@mkdir -p $(LOG_DIR)
 	$(PLACE_AND_ROUTE) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/1_floorplan.log
 
@@ -55,7 +55,7 @@ $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl $(FLOW_SETTING
 scan: $(FLOW_DIR)/2_scan.odb
 
 # power grid
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl flow/grid.tcl $(FLOW_SETTINGS)
 	$(PLACE_AND_ROUTE) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/3_pdn.log
 
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -109,12 +109,18 @@ MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHP
 GDS_LEFS := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_VIEWS)/lef/%.lef)
 GDS_CELLS := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM_VIEWS)/gds/%.gds)
 
+# merge the final DEF of a layout folder into its GDS
+MERGE_GDS = klayout -zz -r flow/gds.py -rd def=$(1)/final.def -rd out=$(1)/final.gds -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd top=edec 2>&1 | tee $(1)/logs/gds.log
+
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$@ -rd tech=$(KIT_PLATFORM)/sg13g2.lyt \
-	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd top=edec 2>&1 | tee $(LOG_DIR)/gds.log
+	$(call MERGE_GDS,$(FLOW_DIR))
 
 gds: $(FLOW_DIR)/final.gds
 layout: gds
+
+# second revision: the ECO on the first revision's routed layout
+include eco/rev2/rev2.mk
 
 # pictures of the routed layout
 layout-picture: $(FLOW_DIR)/final.odb flow/layout_picture.tcl
@@ -263,3 +269,31 @@ congestion-placed: $(FLOW_DIR)/6_cts.odb flow/congestion_picture.tcl
 
 outlet-report: $(FLOW_DIR)/6_cts.odb flow/outlet_report.tcl
 	$(PLACE_AND_ROUTE) flow/outlet_report.tcl 2>&1 | tee $(LOG_DIR)/outlet_report.log | grep '^outlets'
+
+# pin files of both revisions and their comparison
+.PHONY: pins pins-rev2 compare-pins pins-demo
+PINS_FIRST ?= pins/edec.pins.csv
+PINS_SECOND ?= pins/edec_rev2.pins.csv
+PINS_CHECK_DIR = $(BUILD)/checks/pins
+
+pins: $(FLOW_DIR)/final.odb scripts/write_pins.tcl
+	@mkdir -p $(PINS_CHECK_DIR)
+	PINS_DB=$(FLOW_DIR)/final.odb PINS_FILE=$(PINS_FIRST) $(PLACE_AND_ROUTE) scripts/write_pins.tcl 2>&1 | tee $(PINS_CHECK_DIR)/pins.log
+
+pins-rev2: $(REV2_DIR)/final.odb scripts/write_pins.tcl
+	@mkdir -p $(PINS_CHECK_DIR)
+	PINS_DB=$(REV2_DIR)/final.odb PINS_FILE=$(PINS_SECOND) $(PLACE_AND_ROUTE) scripts/write_pins.tcl 2>&1 | tee $(PINS_CHECK_DIR)/pins_rev2.log
+
+compare-pins: scripts/compare_pins.py
+	@mkdir -p $(PINS_CHECK_DIR)
+	scripts/compare_pins.py $(PINS_FIRST) $(PINS_SECOND) 2>&1 | tee $(PINS_CHECK_DIR)/compare.txt
+
+# Show the comparison failing on a copy of the second revision's pins with rst_n one track north
+# and u_handoff one site east.
+pins-demo: scripts/compare_pins.py
+	@mkdir -p $(PINS_CHECK_DIR)/demo
+	scripts/compare_pins.py break --move-port rst_n 0 0.42 --move-macro u_handoff 0.48 0 $(PINS_SECOND) $(PINS_CHECK_DIR)/demo/moved.pins.csv
+	! scripts/compare_pins.py $(PINS_FIRST) $(PINS_CHECK_DIR)/demo/moved.pins.csv > $(PINS_CHECK_DIR)/demo/compare.log 2>&1
+	grep "west pin rst_n: moved" $(PINS_CHECK_DIR)/demo/compare.log
+	grep "macro u_handoff.*: moved" $(PINS_CHECK_DIR)/demo/compare.log
+	@echo "pins-demo: the comparison failed on the moved pin and SRAM, as it must"
