@@ -222,11 +222,36 @@ clock-report-demo: $(FLOW_DIR)/5_dplace.odb
 	! scripts/clock_report.sh -out $(CHECK_DIR)/clock/demo $(FLOW_DIR)/5_dplace.def > $(CHECK_DIR)/clock/demo.log 2>&1
 	grep "no clock tree found on clk" $(CHECK_DIR)/clock/demo.log
 
-# whole sign-off of the routed layout, then the checks that sign-off does not make
-.PHONY: signoff
-signoff: gds
-	signoff run signoff/edec.toml --out $(BUILD)/signoff/edec
-	$(MAKE) four-state scan-shift clock-report
+# Whole sign-off of both revisions side by side, then the checks that sign-off does not make.
+# SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
+.PHONY: signoff signoff-edec signoff-edec_rev2 own-checks outline outline-rev2 scan-shift-rev2 clock-report-rev2
+SIGNOFF_FLAGS ?=
+
+signoff: gds rev2-gds
+	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2; status=$$?; $(MAKE) own-checks && exit $$status
+
+signoff-edec signoff-edec_rev2: signoff-%:
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
+	  status=$$?; tail -40 $(BUILD)/signoff/$*.log; exit $$status
+
+own-checks: gds rev2-gds
+	$(MAKE) four-state scan-shift clock-report outline scan-shift-rev2 clock-report-rev2 outline-rev2
+	$(MAKE) pins pins-rev2
+	$(MAKE) compare-pins
+
+# outline, utilization, macros and pins of each final layout
+outline: $(FLOW_DIR)/final.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_STAGE=final EAST_CUT=0 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORT_DIR)/check_final.txt
+
+outline-rev2: $(REV2_DIR)/final.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(REV2_DIR)/final.def CHECK_STAGE=final EAST_CUT=0.05 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REV2_DIR)/reports/check_final.txt
+
+# The second revision keeps the first one's chains, so it is shifted by the same description.
+scan-shift-rev2: $(REV2_DIR)/final.odb
+	scripts/scan_shift.py --netlist $(REV2_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv --build $(CHECK_DIR)/scan_shift_rev2
+
+clock-report-rev2: $(REV2_DIR)/final.odb
+	scripts/clock_report.sh -out $(CHECK_DIR)/clock_rev2 $(REV2_DIR)/final.def
 
 # hand-off views of the routed block, one session for the abstract and one for each corner
 .PHONY: views

@@ -54,8 +54,11 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
   set name [$master getName]
+  if {[regexp {^sg13g2_fill} $name]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
   if {[regexp {^sg13g2_df} $name]} {
     incr plain_flops
   }
@@ -68,8 +71,12 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$stage eq "floorplan"} {
   check [expr {abs($utilization - 100.0 * $utilization_target) <= 2.0}] \
     [format "utilization %.1f%% of the core (target %.0f%% +- 2)" $utilization [expr {100.0 * $utilization_target}]]
+} elseif {$stage eq "final" && $east_cut > 0} {
+  # The second revision holds the same cells in 95% of the length, near 55% of its core.
+  check [expr {abs($utilization - 55.0) <= 3.0}] \
+    [format "utilization %.1f%% of the cut core, buffers included and fillers not (near 55%% +- 3)" $utilization]
 } else {
-  puts [format "  note  utilization %.1f%% of the core after placement, buffers included" $utilization]
+  puts [format "  note  utilization %.1f%% of the core after placement, buffers included and fillers not" $utilization]
 }
 
 # Find one macro by the parts of its instance path, in order.
