@@ -133,10 +133,13 @@ foreach inst [$block getInsts] {
 }
 
 # Pull the cells east of the pivot towards it, in proportion, so that the strip's cells land in
-# the band beside it and the added density spreads over that part of the length. Cells in the
-# channel fences, in the south row's gaps and the designed clock trunk stay where they are.
+# the band beside it and the added density spreads over that part of the length. Cells below the
+# band east of the south row are pulled towards the row's end instead, so that none lands on a
+# macro. Cells in the channel fences, in the south row's gaps and the designed clock trunk stay
+# where they are.
 set pivot [expr {round($compress_from * $dbu)}]
 set scale [expr {($core_right * $dbu - $pivot) / ($old_core_right * $dbu - $pivot)}]
+set south_scale [expr {($core_right * $dbu - $south_end) / ($old_core_right * $dbu - $south_end)}]
 set compressed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -149,10 +152,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set x [expr {round($pivot + ($centre - $pivot) * $scale - [$master getWidth] / 2.0)}]
+  if {[$box yMax] <= $south_top} {
+    set x [expr {round($south_end + ($centre - $south_end) * $south_scale - [$master getWidth] / 2.0)}]
+  }
   $inst setLocation $x [$box yMin]
   incr compressed
 }
-puts [format "eco: %d cells east of %.2f um pulled in by %.4f" $compressed $compress_from $scale]
+puts [format "eco: %d cells east of %.2f um pulled in by %.4f, below the band by %.4f" $compressed $compress_from $scale $south_scale]
 
 # legalize, with the channels' members kept in their fences
 detailed_placement
@@ -162,7 +168,7 @@ check_placement
 source flow/grid.tcl
 
 # Time with the tree as built, and repair what the moves changed: limits, setup at the slow corner,
-# hold at both.
+# hold at both. Setup repair only sizes and buffers, so that the logic stays the first revision's.
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -173,7 +179,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 pull_into_fences
 detailed_placement

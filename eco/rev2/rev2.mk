@@ -14,7 +14,7 @@ $(REV2_DIR)/6_eco.odb: $(FLOW_DIR)/final.odb $(REV2_SCRIPTS) $(LAYOUT_SETTINGS) 
 
 # routing, fill and extraction by the first revision's stages, in the second revision's folder
 $(REV2_DIR)/7_groute.odb: $(REV2_DIR)/6_eco.odb flow/route_global.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
-	ROUTE_START=6_eco FLOW_DIR=$(REV2_DIR) $(PLACE_AND_ROUTE) flow/route_global.tcl 2>&1 | tee $(REV2_LOGS)/7_groute.log
+	ROUTE_START=6_eco KEEP_LOGIC=1 FLOW_DIR=$(REV2_DIR) $(PLACE_AND_ROUTE) flow/route_global.tcl 2>&1 | tee $(REV2_LOGS)/7_groute.log
 
 $(REV2_DIR)/8_droute.odb: $(REV2_DIR)/7_groute.odb flow/route_detail.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
 	FLOW_DIR=$(REV2_DIR) $(PLACE_AND_ROUTE) flow/route_detail.tcl 2>&1 | tee $(REV2_LOGS)/8_droute.log

@@ -1,0 +1,53 @@
+Second revision
+===============
+
+The second revision gives the east 5% of the block's length to the east neighbour. It is made by
+an ECO on the first revision's routed layout, so the first revision's RTL, scripts and database
+stay as they are and ``make`` rebuilds both. The ECO needs no change to the RTL or the testbench,
+so ``eco/`` holds no patch.
+
+You build it with ``make rev2`` (GDS in ``build/rev2/flow/final.gds``) after the first revision,
+or through ``make signoff``, which builds and signs off both.
+
+What the ECO keeps
+------------------
+
+========================  ==================================================================
+Item                      Second revision
+========================  ==================================================================
+die                       4,021.92 x 1,058.40 um (95% of 4,233.60 um), core margin unchanged
+north, south, west pins   same positions, layers and shapes
+east pins                 moved 211.68 um west with the edge, same order, offsets, layer and
+                          shapes
+SRAMs                     same base positions and orientations
+netlist                   the first revision's, apart from buffers and sizes
+scan chains               the first revision's, flop for flop
+clock trunk and taps      the first revision's; the trees below the taps move with their cells
+========================  ==================================================================
+
+Steps
+-----
+
+``cut.tcl`` reads ``build/flow/final.odb`` and writes ``build/rev2/flow/6_eco.odb``:
+
+#. Remove the fillers, every routed signal wire and the supply grid.
+#. Move each east pin by the change in die width, keeping its layer and box.
+#. Set the new die and core, shorten the rows that reach past the new core (the cuts around the
+   macros stay), and lay the tracks again.
+#. Pull every standard cell east of x = 2,200 um towards that point in proportion (a factor of
+   0.895), leaving the channel fences, the south row's gaps and the clock trunk as they are. The
+   75,000 um2 of cells that lay in the removed strip then stand in the band beside it, and the
+   density east of that point rises by a ninth (1 / 0.895) rather than all at once at the new
+   edge.
+#. Legalize, build the supply grid again with the first revision's rules (``flow/grid.tcl``), and
+   repair slew, load, setup and hold. Setup repair only sizes and buffers here, so that the logic
+   stays the first revision's.
+
+The first revision's global routing, detailed routing and finishing stages then run in
+``build/rev2/flow``. Setup repair at global routing is held to sizes and buffers in the same way
+(``KEEP_LOGIC=1``).
+
+``signoff/edec_rev2.toml`` signs the result off with the same limits as the first revision. Its
+``[frozen]`` table starts from the first revision's routed DEF and keeps the ports, the logic, the
+pin order and the pins, with the east pins as the one exception. ``make compare-pins`` compares the
+two pin files in ``pins/`` and fails on any kept pin or SRAM that moved.
