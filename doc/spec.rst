@@ -471,20 +471,23 @@ handoff data) go register to register, with a repeater register stage for each
 Second revision
 ---------------
 
-The second revision gives the east 5% of the length to the east neighbour. With
-the first estimate, the die shrinks from 4,000 × 1,000 µm to 3,800 × 1,000 µm
-and the core from 3,980 × 977 µm to 3,780 × 977 µm. The netlist stays the
-frozen one apart from buffering and sizing, so the same cells sit at 52.6%
-utilization before that buffering and sizing. The pins and SRAMs follow these
-rules:
+The second revision gives the east 5% of the length to the east neighbour. The
+die shrinks from 4,233.60 × 1,058.40 µm to 4,021.92 × 1,058.40 µm and the core
+from 4,213.44 × 1,035.72 µm to 4,001.76 × 1,035.72 µm, with the same margins.
+The netlist stays the frozen one apart from buffering and sizing, so the scan
+netlist's 985,128 µm² of cells and the macros take 52.7% of the smaller core
+before that buffering and sizing, and about 55% after it. The pins and SRAMs
+follow these rules:
 
 * East pins move with the east edge in the same order and at the same offsets.
 * North, south and west pins keep their exact positions, so no north or south
   pin may lie in the east 5% of the first revision.
 * Every SRAM keeps its position.
 
-Only standard cells lie in the east strip of the first revision. They are
-placed again inside the smaller core.
+Only standard cells lie in the east strip of the first revision, about 4,000
+of them with 75,000 µm². The second revision is made by an ECO on the first
+revision's routed layout, which places them again inside the smaller core
+(the design guide of the ECO, in ``eco/rev2``, gives its steps).
 
 Power grid
 ==========
