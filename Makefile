@@ -231,6 +231,7 @@ signoff: gds rev2-gds
 	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2; status=$$?; $(MAKE) own-checks && exit $$status
 
 signoff-edec signoff-edec_rev2: signoff-%:
+	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff/$*.log; exit $$status
 
