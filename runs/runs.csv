@@ -9,3 +9,9 @@ route5,2026-12-23,6eb45b8,GDS,0.390,0.000,0.038,48 edges by 48 tracks over derat
 route6,2026-12-24,5cbda37,GDS,0.360,0.000,0.025,11 edges by 11 tracks over derated capacity (free tracks),0,1105600,timing routing antenna placement grid and macros groups all pass; 1697 reset drivers at size 4; clock report and scan shift of all 8 chains pass
 full2,2026-12-24,2593f8e,whole sign-off (stopped in DRC),,,,,,,27 checks passed; stopped in the DRC deck once a stale pending row was seen to fail the record check
 full3,2026-12-24,1ce8c89,whole sign-off,0.360,0.000,0.025,0 after the incremental route,0,1105620,SIGNOFF PASS with 29 checks; own checks pass (four-state; scan shift of 8 chains; clock report)
+route7,2026-12-24,7652e79,GDS,0.438,0.000,0.056,1 edge by 1 track in the first pass; 11 edges by 11 tracks after repair,0,1103003,rebuild of the full3 floorplan; overflow at the outlets between engines 2 and 3 and 0 and 1; flow estimates
+route8,2026-12-24,661bea8,GDS,0.525,0.000,0.068,0 in both passes,0,1103224,outlets 100 um at 10% and south pin gap 140 um; flow estimates
+trial2,2026-12-24,661bea8,global route (second revision outline),0.518,0.000,0.100,0 in both passes,,1101522,frozen netlist placed afresh in 4021.92 x 1058.40 um; 56.0% after repair; flow estimates
+rev1_t1,2026-12-24,2994d75,sign-off layout and timing groups,0.517,0.000,0.045,0 in both passes,0,1105800,first revision on the route8 floorplan; placement grid macros antenna routing electrical slack clocks sdc power pass
+eco1,2026-12-24,11a761a,sign-off layout timing and frozen groups,0.390,0.000,0.061,0,0,1114400,second revision by ECO; frozen logic fails (840 cones rebuilt by setup repair); clock-pin slew 190 ps at typical on 16 pins
+eco2,2026-12-24,8893235,sign-off frozen electrical slack clocks placement,0.406,0.000,0.033,0,0,1108100,second revision by ECO with setup repair held to sizes and buffers; own checks pass (scan shift; clock report; outline 55.8%; pin comparison)
