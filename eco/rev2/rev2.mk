@@ -31,3 +31,9 @@ rev2-route-detail: $(REV2_DIR)/8_droute.odb
 rev2-finish: $(REV2_DIR)/final.odb
 rev2-gds: $(REV2_DIR)/final.gds
 rev2: rev2-gds
+
+# picture of the routed second revision, at the first revision's scale
+.PHONY: layout-picture-rev2
+layout-picture-rev2: $(REV2_DIR)/final.odb flow/layout_picture.tcl
+	FLOW_DIR=$(REV2_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl 2>&1 | tee $(REV2_LOGS)/layout_picture.log
+	convert $(REV2_DIR)/reports/final.png -resize 1330x -colors 16 PNG8:doc/layout_rev2.png
