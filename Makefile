@@ -222,11 +222,17 @@ signoff: gds
 	signoff run signoff/edec.toml --out $(BUILD)/signoff/edec
 	$(MAKE) four-state scan-shift clock-report
 
-# hand-off views of the routed block, one session for the abstract and one for each corner
-.PHONY: views
-VIEWS_DIR := $(BUILD)/views
+# hand-off views of a routed revision: the abstract and each corner's model in sessions of their own,
+# then parasitics, reports and stand-alone constraints for each mode and corner in the open timer
+.PHONY: views views-all views-demo
+VIEW_NAME ?= edec
+VIEWS_DIR ?= $(BUILD)/views/$(VIEW_NAME)
 VIEW_CORNERS := slow typ fast
-export VIEWS_DIR
+VIEW_MODES := func shift
+VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+SYNTH_NETLIST ?= $(SYNTH_DIR)/edec.v
+VIEW_PINS := pins/$(VIEW_NAME).pins.csv
+export VIEWS_DIR VIEW_NAME
 
 # The models are timed without the input driving cell, which would count into every arc.
 $(VIEWS_DIR)/model_sdc/edec_func.sdc: $(SDC_FILES)
@@ -234,20 +240,51 @@ $(VIEWS_DIR)/model_sdc/edec_func.sdc: $(SDC_FILES)
 	grep -v '^set_driving_cell' constraints/edec_common.sdc > $(VIEWS_DIR)/model_sdc/edec_common.sdc
 	cp constraints/edec_func.sdc $@
 
-$(VIEWS_DIR)/edec_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/model_sdc/edec_func.sdc flow/views.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/$(VIEW_NAME)_typ.spef $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef &: \
+    $(FLOW_DIR)/final.def flow/views_timing.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)/logs
+	VIEW=parasitics $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/parasitics.log
+
+$(VIEWS_DIR)/$(VIEW_NAME)_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(VIEW_NAME)_%.spef $(VIEWS_DIR)/model_sdc/edec_func.sdc \
+    flow/views.tcl $(FLOW_SETTINGS)
 	VIEW=$* $(PLACE_AND_ROUTE) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$*.log
 
-$(VIEWS_DIR)/edec.lef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/$(VIEW_NAME).lef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEW=abstract $(PLACE_AND_ROUTE) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/abstract.log
 
-views: $(VIEWS_DIR)/edec.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/edec_%.lib) $(FLOW_DIR)/final.gds flow/check_views.tcl
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/edec.gds
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/edec.v
-	cp $(FLOW_DIR)/final_pg.v $(VIEWS_DIR)/edec_pg.v
-	cp constraints/edec_func.sdc constraints/edec_shift.sdc constraints/edec_common.sdc $(VIEWS_DIR)/
+.SECONDEXPANSION:
+$(VIEW_TIMING:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc): $(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: \
+    $(VIEWS_DIR)/$(VIEW_NAME)_$$(lastword $$(subst _, ,$$*)).spef $(SDC_FILES) flow/views_timing.tcl $(FLOW_SETTINGS)
+	VIEW=$* $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$*.log
+
+$(VIEWS_DIR)/logs/check_%.log: $(VIEWS_DIR)/$(VIEW_NAME)_%.sdc flow/check_views.tcl
+	SDC_VIEW=$* DEF=$(FLOW_DIR)/final.def $(OPENROAD) flow/check_views.tcl 2>&1 | tee $@
+
+views: $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.lib) \
+    $(VIEW_TIMING:%=$(VIEWS_DIR)/logs/check_%.log) $(FLOW_DIR)/final.gds $(SYNTH_NETLIST) flow/check_views.tcl
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(VIEW_NAME).gds
+	cp $(SYNTH_NETLIST) $(VIEWS_DIR)/$(VIEW_NAME)_functional.v
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(VIEW_NAME).v
+	cp $(FLOW_DIR)/final_pg.v $(VIEWS_DIR)/$(VIEW_NAME)_pg.v
+	if [ -f $(VIEW_PINS) ]; then cp $(VIEW_PINS) $(VIEWS_DIR)/; else echo "views: no $(VIEW_PINS), so the views hold no pin file"; fi
 	DEF=$(FLOW_DIR)/final.def $(OPENROAD) flow/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/check.log
+
+# both revisions, each with its pin file
+views-all:
+	$(MAKE) views PINS_REQUIRED=1
+	$(MAKE) views PINS_REQUIRED=1 FLOW_DIR=$(BUILD)/rev2/flow VIEW_NAME=edec_rev2
+
+# Show the constraint check failing on a copy of the functional slow SDC with one crossing's
+# cells misnamed and one reset hold exception left out.
+views-demo: $(VIEWS_DIR)/logs/check_func_slow.log
+	@mkdir -p $(VIEWS_DIR)/demo
+	sed -e 's/u_fab_rst_to_clk\.stage\*/u_fab_rst_to_clk.stages*/' -e '/set_false_path -hold -from \[get_ports rst_n\]/d' \
+	  $(VIEWS_DIR)/$(VIEW_NAME)_func_slow.sdc > $(VIEWS_DIR)/demo/$(VIEW_NAME)_broken.sdc
+	! SDC_VIEW=func_slow SDC_FILE=$(VIEWS_DIR)/demo/$(VIEW_NAME)_broken.sdc DEF=$(FLOW_DIR)/final.def \
+	  $(OPENROAD) flow/check_views.tcl > $(VIEWS_DIR)/demo/check.log 2>&1
+	grep FAIL $(VIEWS_DIR)/demo/check.log
+	@echo "views-demo: the check failed on the broken constraints, as it must"
 
 # congestion map of a global route of the final placement
 .PHONY: congestion-picture

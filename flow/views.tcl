@@ -1,7 +1,8 @@
 # Hand-off views of edec
 
 source flow/settings.tcl
-set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views/edec"}]
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "edec"}]
 set view $::env(VIEW)
 set_thread_count 1
 read_db $flow_dir/final.odb
@@ -9,8 +10,8 @@ file mkdir $views_dir
 
 # The abstract and the netlists need no timing, so they have a session of their own.
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/edec.lef
-  puts "views: wrote $views_dir/edec.lef"
+  write_abstract_lef -bloat_occupied_layers $views_dir/$view_name.lef
+  puts "views: wrote $views_dir/$view_name.lef"
   exit
 }
 
@@ -33,13 +34,11 @@ set ::clock_tree_built 1
 read_sdc $views_dir/model_sdc/edec_func.sdc
 set_propagated_clock [all_clocks]
 
-# extract with the platform's rules, which hold one nominal model
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views_dir/edec_$view.spef
-read_spef $views_dir/edec_$view.spef
+# parasitics of this corner's RC, as the SPEF view holds them
+read_spef $views_dir/${view_name}_$view.spef
 
 # time and write the model
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name edec_$view -cell_name edec $views_dir/edec_$view.lib
-puts "views: wrote $views_dir/edec_$view.lib and $views_dir/edec_$view.spef"
+write_timing_model -library_name ${view_name}_$view -cell_name edec $views_dir/${view_name}_$view.lib
+puts "views: wrote $views_dir/${view_name}_$view.lib"
