@@ -226,6 +226,7 @@ signoff: gds
 # then parasitics, reports and stand-alone constraints for each mode and corner in the open timer
 .PHONY: views views-all views-demo
 VIEW_NAME ?= edec
+VIEW_FLOW_DIR ?= $(FLOW_DIR)
 VIEWS_DIR ?= $(BUILD)/views/$(VIEW_NAME)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
@@ -241,39 +242,40 @@ $(VIEWS_DIR)/model_sdc/edec_func.sdc: $(SDC_FILES)
 	cp constraints/edec_func.sdc $@
 
 $(VIEWS_DIR)/$(VIEW_NAME)_typ.spef $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef &: \
-    $(FLOW_DIR)/final.def flow/views_timing.tcl $(FLOW_SETTINGS)
+    $(VIEW_FLOW_DIR)/final.def flow/views_timing.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEW=parasitics $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/parasitics.log
+	FLOW_DIR=$(VIEW_FLOW_DIR) VIEW=parasitics $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/parasitics.log
 
-$(VIEWS_DIR)/$(VIEW_NAME)_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(VIEW_NAME)_%.spef $(VIEWS_DIR)/model_sdc/edec_func.sdc \
+$(VIEWS_DIR)/$(VIEW_NAME)_%.lib: $(VIEW_FLOW_DIR)/final.odb $(VIEWS_DIR)/$(VIEW_NAME)_%.spef $(VIEWS_DIR)/model_sdc/edec_func.sdc \
     flow/views.tcl $(FLOW_SETTINGS)
-	VIEW=$* $(PLACE_AND_ROUTE) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$*.log
+	FLOW_DIR=$(VIEW_FLOW_DIR) VIEW=$* $(PLACE_AND_ROUTE) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$*.log
 
-$(VIEWS_DIR)/$(VIEW_NAME).lef: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/$(VIEW_NAME).lef: $(VIEW_FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)/logs
-	VIEW=abstract $(PLACE_AND_ROUTE) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/abstract.log
+	FLOW_DIR=$(VIEW_FLOW_DIR) VIEW=abstract $(PLACE_AND_ROUTE) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/abstract.log
 
 .SECONDEXPANSION:
 $(VIEW_TIMING:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc): $(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: \
     $(VIEWS_DIR)/$(VIEW_NAME)_$$(lastword $$(subst _, ,$$*)).spef $(SDC_FILES) flow/views_timing.tcl $(FLOW_SETTINGS)
-	VIEW=$* $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$*.log
+	FLOW_DIR=$(VIEW_FLOW_DIR) VIEW=$* $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$*.log
 
 $(VIEWS_DIR)/logs/check_%.log: $(VIEWS_DIR)/$(VIEW_NAME)_%.sdc flow/check_views.tcl
-	SDC_VIEW=$* DEF=$(FLOW_DIR)/final.def $(OPENROAD) flow/check_views.tcl 2>&1 | tee $@
+	SDC_VIEW=$* DEF=$(VIEW_FLOW_DIR)/final.def $(OPENROAD) flow/check_views.tcl 2>&1 | tee $@
 
 views: $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.lib) \
-    $(VIEW_TIMING:%=$(VIEWS_DIR)/logs/check_%.log) $(FLOW_DIR)/final.gds $(SYNTH_NETLIST) flow/check_views.tcl
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(VIEW_NAME).gds
+    $(VIEW_TIMING:%=$(VIEWS_DIR)/logs/check_%.log) $(VIEW_FLOW_DIR)/final.gds $(SYNTH_NETLIST) flow/check_views.tcl
+	cp $(VIEW_FLOW_DIR)/final.gds $(VIEWS_DIR)/$(VIEW_NAME).gds
 	cp $(SYNTH_NETLIST) $(VIEWS_DIR)/$(VIEW_NAME)_functional.v
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(VIEW_NAME).v
-	cp $(FLOW_DIR)/final_pg.v $(VIEWS_DIR)/$(VIEW_NAME)_pg.v
+	cp $(VIEW_FLOW_DIR)/final.v $(VIEWS_DIR)/$(VIEW_NAME).v
+	cp $(VIEW_FLOW_DIR)/final_pg.v $(VIEWS_DIR)/$(VIEW_NAME)_pg.v
 	if [ -f $(VIEW_PINS) ]; then cp $(VIEW_PINS) $(VIEWS_DIR)/; else echo "views: no $(VIEW_PINS), so the views hold no pin file"; fi
-	DEF=$(FLOW_DIR)/final.def $(OPENROAD) flow/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/check.log
+	DEF=$(VIEW_FLOW_DIR)/final.def $(OPENROAD) flow/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/check.log
 
-# both revisions, each with its pin file
+# Both revisions, each with its pin file. The second names its layout folder in VIEW_FLOW_DIR,
+# not FLOW_DIR, so that the first revision's flow rules never rebuild into it.
 views-all:
 	$(MAKE) views PINS_REQUIRED=1
-	$(MAKE) views PINS_REQUIRED=1 FLOW_DIR=$(BUILD)/rev2/flow VIEW_NAME=edec_rev2
+	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(BUILD)/rev2/flow VIEW_NAME=edec_rev2
 
 # Show the constraint check failing on a copy of the functional slow SDC with one crossing's
 # cells misnamed and one reset hold exception left out.
@@ -281,7 +283,7 @@ views-demo: $(VIEWS_DIR)/logs/check_func_slow.log
 	@mkdir -p $(VIEWS_DIR)/demo
 	sed -e 's/u_fab_rst_to_clk\.stage\*/u_fab_rst_to_clk.stages*/' -e '/set_false_path -hold -from \[get_ports rst_n\]/d' \
 	  $(VIEWS_DIR)/$(VIEW_NAME)_func_slow.sdc > $(VIEWS_DIR)/demo/$(VIEW_NAME)_broken.sdc
-	! SDC_VIEW=func_slow SDC_FILE=$(VIEWS_DIR)/demo/$(VIEW_NAME)_broken.sdc DEF=$(FLOW_DIR)/final.def \
+	! SDC_VIEW=func_slow SDC_FILE=$(VIEWS_DIR)/demo/$(VIEW_NAME)_broken.sdc DEF=$(VIEW_FLOW_DIR)/final.def \
 	  $(OPENROAD) flow/check_views.tcl > $(VIEWS_DIR)/demo/check.log 2>&1
 	grep FAIL $(VIEWS_DIR)/demo/check.log
 	@echo "views-demo: the check failed on the broken constraints, as it must"

@@ -5,17 +5,18 @@ Kettledrum-EDEC integration
 Kettledrum-EDEC is a hard block of the decoder SoC, placed between the stream
 DMA to its north and reconstruction to its south, with the motion-compensation
 prefetch to its east. This guide lists what you need to place it, connect it,
-bring it out of reset and test it. The port rules are in the interface
+time it, bring it out of reset and test it. The port rules are in the interface
 specification (Kettledrum-EDEC interface) and the derivations in the
 specification (Kettledrum-EDEC specification).
 
 Outline and pins
 ================
 
-The block is a 4:1 rectangle, about 4,000 × 1,000 µm in the first revision and
-3,800 × 1,000 µm in the second (the final sizes are in the LEF view). Signals
-use Metal1 to Metal5 inside the block. Its top layer of geometry is TopMetal1,
-which carries only the supply straps. TopMetal2 is left free for the SoC.
+The block is a 4:1 rectangle of 4,233.60 × 1,058.40 µm in the first revision
+and 4,021.92 × 1,058.40 µm in the second. Signals use Metal1 to Metal5 inside
+the block. Its top layer of geometry is TopMetal1, which carries only the
+supply straps. TopMetal2 is left free for the SoC, and you can route over the
+block in it.
 
 .. list-table::
    :header-rows: 1
@@ -29,32 +30,44 @@ which carries only the supply straps. TopMetal2 is left free for the SoC.
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``,
        ``s_axis_tlast``, ``s_axis_tdest``, ``dma_req`` (80 pins)
      - Metal2, 1.44 µm
-     - in the north pin gap, about 700 to 860 µm from the west edge
+     - in the north pin gap, 719 to 833 µm from the west edge
    * - south
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``,
        ``m_axis_tlast`` (67 pins)
      - Metal2, 1.44 µm
-     - in the south pin gap, about 2,130 to 2,250 µm from the west edge
+     - in the south pin gap, 2,142 to 2,237 µm from the west edge
    * - east
      - ``hdr_data``, ``hdr_valid``, ``hdr_ready``, ``hdr_last`` (67 pins)
      - Metal3, 1.26 µm
-     - along the east edge
+     - 526 to 609 µm above the south edge
    * - west
      - ``clk``, ``fab_clk``, ``rst_n``, ``fab_rst_n``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``, ``status_busy``,
        ``status_error``, ``status_frames`` (32 pins)
      - Metal3, 5.04 µm
-     - along the west edge
+     - 472 to 628 µm above the south edge
 
-The LEF view gives the exact layer and rectangle of every pin. Each input was
-timed with an ``sg13g2_buf_4`` driving it, and each output with a 20 fF load.
-Your drivers and loads must be no weaker and no heavier.
+The positions are pin centres in the first revision. Every revision's pin
+file (``edec.pins.csv``, ``edec_rev2.pins.csv``) gives each pin's exact layer
+and position, and the LEF view gives its rectangle. Take the pins for the SoC
+floorplan from these files, never from this table. Each input was timed with
+an ``sg13g2_buf_4`` driving it, and each output with a 20 fF load. Your
+drivers and loads must be no weaker and no heavier.
 
-The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps, 4.0 µm wide on a
-100.8 µm pitch, which run north to south over the whole height of the block.
-Connect them from the SoC's TopMetal2 grid. The block keeps its static IR drop
-under 3% of the supply, counted from its TopMetal1 pins. The drop of the SoC's
-grid down to those pins comes on top of that and must be budgeted at the top.
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps, 4.0 µm wide on
+a 100.8 µm pitch, which run north to south over the whole height of the block.
+Connect them from the SoC's TopMetal2 grid, with vias on every strap.
+
+The specification allows a static IR drop of 3% of the supply on each rail,
+counted from the SoC's supply to the cells, so the block and the SoC share it.
+Sign-off measured 0.07% (0.82 mV at 1.2 V) inside the first revision, from its
+TopMetal1 pins to the cells, with the activity of the sustained workload. The
+block therefore claims 0.5% (6 mV) of each rail, which leaves 2.5% (30 mV) to
+the SoC's grid and package down to the block's pins. The margin over the
+measured drop covers the second revision and workloads with more activity.
 
 Clocks
 ======
@@ -74,16 +87,31 @@ Clocks
      - asynchronous to ``clk``, 25 MHz in scan shift
 
 The two clocks need no phase or frequency relation, and you must not rely on
-one. Both must run whenever either reset is asserted. The insertion delay of
-``clk`` inside the block is about 2 ns (an estimate until the tree is built).
-The block's own port budgets count from the mean clock arrival at its port
-registers. The Liberty view gives the arcs from the clock pins with the real
-insertion delay included, and you close the SoC paths against those arcs.
+one. Both must run whenever either reset is asserted. The block's clock trees
+start at its ``clk`` and ``fab_clk`` pins. The mean clock arrival at the
+registers is about 2.9 ns at the slow corner, 1.9 ns at the typical one and
+1.3 ns at the fast one for ``clk``, and 0.7, 0.4 and 0.3 ns for ``fab_clk``.
 
 The port budgets outside the block are 4.5 ns each way on the north edge,
 3.3 ns on the south, 4.1 ns on the east, and 50% of the period on the west
-(status and scan, 25% in scan shift). Every output comes straight from a
-register, so the block adds no logic to these paths.
+(status and scan, 25% in scan shift). They count from the mean clock arrival
+at the block's registers. Every output comes straight from a register, so the
+block adds no logic to these paths. In the hand-off SDC each budget is given as
+a plain number from the clock pin, which is the budget moved by that arrival at
+the file's corner. The Liberty view gives the arcs from the clock pins with the
+real insertion delay included, and you close the SoC paths against those arcs.
+
+The two clocks cross only inside the block. Gray-coded pointers and counts, a
+toggle and the reset levels cross through two-stage synchronizers, and the
+stream FIFO's words are read only after their pointer has crossed. If you
+time the block's netlist flat in the SoC, keep its crossing exceptions as the
+hand-off SDC gives them, each a ``set_max_delay -ignore_clock_latency`` of one
+source period with a ``set_false_path -hold``, with the block's instance path
+put in front of every cell name. Never declare ``clk`` and ``fab_clk`` as
+asynchronous clock groups there, because that removes the bound on these
+crossings. Treat ``rst_n`` and ``fab_rst_n`` in the same way: a
+``set_max_delay`` of one period of their own clock from the SoC's reset
+source, and no hold check. The block synchronizes their release itself.
 
 Reset sequence
 ==============
@@ -123,12 +151,14 @@ memory test, because their BIST inputs are tied inactive.
 Hand-off views
 ==============
 
-The Makefile builds these views for each revision from a clean checkout. The
-README lists the targets.
+The Makefile builds these views for each revision from a clean checkout, into
+``build/views/edec`` and ``build/views/edec_rev2``. Every file name starts
+with the revision's name (``edec`` or ``edec_rev2``), and the cell is ``edec``
+in both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
    * - View
      - Content
@@ -137,34 +167,83 @@ README lists the targets.
    * - LEF
      - the abstract, with the outline, pins, supply straps and obstructions
    * - Liberty
-     - timing of the block at the slow, typical and fast corners, with
-       parasitics
-   * - netlist
-     - the routed Verilog netlist with the scan chains stitched
+     - a timing model at each of the slow, typical and fast corners, timed
+       with that corner's parasitics in the functional mode
+   * - netlists
+     - the synthesized netlist (``_functional.v``), and the final netlist with
+       scan chains and clock tree, without and with supply pins (``.v``,
+       ``_pg.v``)
    * - SPEF
-     - parasitics extracted from the routed layout, for each corner
+     - parasitics of the routed layout at maximum RC (slow), nominal RC
+       (typical) and minimum RC (fast), as sign-off times them
    * - SDC
-     - the block's constraints in the functional and scan-shift modes
+     - stand-alone constraints of the ``func`` and ``shift`` modes at each
+       corner, with the budgets as numbers and every exception with its reason
+   * - pin file
+     - every pin's layer and position
+   * - reports
+     - the worst setup and hold paths of each mode and corner, and the worst
+       slack of each port group against its budget
+
+Each SDC file sources nothing and reads on its own, on the final netlist with
+the SPEF of its corner and propagated clocks. Use the file of the corner you
+time, because the port delays include that corner's clock arrival. To time the
+block inside the SoC, you either read its Liberty model, or read its final
+netlist and SPEF (``read_spef -path`` with the block's instance) and apply its
+exceptions.
+
+The abstract blocks Metal1 to TopMetal1 over the whole die, so you cannot route
+over the block below TopMetal2. It gives each pin's antenna areas but none of
+the internal wiring, which the block's own DRC and antenna checks cover. The
+timing model leaves out:
+
+* every path that stays inside the block, and so the crossings and their
+  exceptions, which the block's own sign-off covers;
+* the scan shift mode, because it is timed with ``test_mode`` and ``scan_en``
+  at 0 (use the ``shift`` SDC with the netlist for shift timing);
+* the driving cell of the inputs, which you add with your own drivers;
+* power and leakage, and any noise or crosstalk figure.
 
 Second revision
 ===============
 
 The second revision, ``edec_rev2``, is for the SoC stepping that gives the east
 neighbour a larger reference cache. It removes the east 5% of the block's
-length, 200 µm with the first estimate of the outline. The netlist is the
-frozen one apart from buffering and sizing, and each revision has its own
-sign-off with the same limits.
+length. The netlist is the frozen one apart from buffering and sizing, and each
+revision has its own sign-off with the same limits.
 
-You can change from one revision to the other without moving the SoC's wiring
-on three edges:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-* North, south and west pins keep their exact positions.
-* East pins move with the east edge, in the same order and at the same offsets
-  along it.
-* Every SRAM keeps its position.
+   * - Item
+     - ``edec``
+     - ``edec_rev2``
+   * - die
+     - 4,233.60 × 1,058.40 µm
+     - 4,021.92 × 1,058.40 µm
+   * - east pins
+     - on the east edge at 4,233.60 µm
+     - on the east edge at 4,021.92 µm, in the same order and at the same
+       heights
+   * - north, south and west pins
+     - as in the pin file
+     - unchanged
+   * - SRAMs
+     - 13, none in the east 5%
+     - unchanged
+   * - netlist
+     - the frozen netlist
+     - the same cells and connections, apart from buffers and cell sizes
+   * - utilization
+     - about 50%
+     - about 55%
 
-A pin comparison between the two revisions comes with the hand-off and must
-show no moved pin on the north, south and west edges.
+You can therefore change from one revision to the other without moving the
+SoC's wiring on three edges. Only the east connections move with the edge.
+The pin comparison between the two revisions comes with the hand-off and must
+show no moved pin on the north, south and west edges. Use each revision's own
+Liberty, SPEF and SDC, because buffering, sizing and the clock arrivals differ.
 
 Duties of the neighbours
 ========================
