@@ -227,7 +227,7 @@ signoff: gds
 .PHONY: views views-all views-demo
 VIEW_NAME ?= edec
 VIEW_FLOW_DIR ?= $(FLOW_DIR)
-VIEWS_DIR ?= $(BUILD)/views/$(VIEW_NAME)
+VIEWS_DIR := $(BUILD)/views/$(VIEW_NAME)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))

@@ -266,7 +266,11 @@ if {[info exists ::env(PINS_REQUIRED)] && $::env(PINS_REQUIRED)} {
   puts "views: note no pin file $pin_file"
 }
 foreach file $expected {
-  verdict [expr {[file_size $file] > 0}] [format "%s, %.1f MB" $file [expr {[file_size $file] / 1e6}]]
+  if {[file_size $file] > 0} {
+    verdict 1 [format "%s, %.1f MB" $file [expr {[file_size $file] / 1e6}]]
+  } else {
+    verdict 0 "$file is missing or empty"
+  }
 }
 foreach netlist [list ${view_name}_functional.v $view_name.v ${view_name}_pg.v] {
   set found [expr {[file_size $views_dir/$netlist] && ![catch {exec grep -q -E {^module edec\b} $views_dir/$netlist}]}]
