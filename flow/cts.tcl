@@ -146,8 +146,9 @@ set tap_count [expr {1 << $clock_tap_levels}]
 set width [expr {$length / double($tap_count)}]
 
 # Clock gates and channel buffers hang ahead of the taps, on a buffer of their own beside each
-# tap. A gate and the tree behind it take about as long as a tap's own tree below the tap buffer,
-# and the wire into the tap keeps within the fanout limit.
+# tap, fed from the trunk one stage before the tap. A gate's own delay and its tree, whose
+# registers spread over the whole engine, take about one trunk stage longer than a tap's tree.
+# The channels, which come out early from here, are padded once the trees are built.
 set early {}
 proc early_net {index} {
   global early block band_y dbu
@@ -155,7 +156,13 @@ proc early_net {index} {
     set tap [$block findInst clk_tap_$index]
     set box [$tap getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    dict set early $index [trunk_buffer clk_early_$index $x [expr {$band_y + 10.0}] [[$tap findITerm A] getNet]]
+    set feed [[$tap findITerm A] getNet]
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    dict set early $index [trunk_buffer clk_early_$index $x [expr {$band_y + 10.0}] $feed]
   }
   return [dict get $early $index]
 }
@@ -250,9 +257,116 @@ dict for {name net} $channels {
 }
 detailed_placement
 
+# Collect the register and SRAM clock pins below a branch's root, through buffers and inverters.
+proc branch_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      if {$output ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        lappend nets [$output getNet]
+      } else {
+        lappend leaves $iterm
+      }
+    }
+  }
+  return $leaves
+}
+
+# Put a clock buffer right after a branch's root driver, ahead of everything that it drove. The
+# pad is as strong as the driver, because it takes over the driver's wire to the tree's first level.
+proc pad_branch {net} {
+  global block db clock_pad_cell pads
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } else {
+      set driver [$iterm getInst]
+    }
+  }
+  set name clk_pad_[incr pads]
+  set master [$db findMaster $clock_pad_cell]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+  $inst setPlacementStatus PLACED
+  if {[$driver getRegion] ne "NULL"} {
+    [$driver getRegion] addInst $inst
+  }
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+}
+
+# Pad every branch that is earlier than the latest tap tree as built. The tree builder sizes each
+# tree on its own, so a tap with over a thousand sinks gets one level more than a tap with six
+# hundred, and a channel's short tree ends early. Latencies are the late ones at the slow corner,
+# on estimated wires, and the target stays fixed, so that a pad's overshoot is not chased.
+set roots {}
+for {set index 0} {$index < $tap_count} {incr index} {
+  dict set roots tap_$index [dict get $taps $index]
+}
+dict for {name net} $channels {
+  dict set roots $name $net
+}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    dict set roots [$inst getName] [$gated getNet]
+  }
+}
+set pads 0
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  dict for {name net} $roots {
+    set arrivals [lmap iterm [branch_leaves $net] {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
+    dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  }
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}[lmap {name mean} $means {expr {[string match tap_* $name] ? $mean : 0.0}}]]
+  }
+  set padded {}
+  dict for {name mean} $means {
+    if {$round < $clock_pad_rounds && $target - $mean > $clock_pad_threshold} {
+      pad_branch [dict get $roots $name]
+      lappend padded $name
+    }
+  }
+  if {$round == 1 || ![llength $padded]} {
+    dict for {name mean} $means {
+      puts [format "clock tree: round %d, %s mean %.3f ns" $round $name $mean]
+    }
+  }
+  set low [tcl::mathfunc::min {*}[dict values $means]]
+  set high [tcl::mathfunc::max {*}[dict values $means]]
+  puts [format "clock tree: round %d, branch means %.3f to %.3f ns, target %.3f ns, padded: %s" \
+    $round $low $high $target [expr {[llength $padded] ? [join $padded] : "none"}]]
+  if {![llength $padded]} {
+    break
+  }
+  detailed_placement
+}
+puts "clock tree: $pads pad buffers"
+
 # Keep the trunk's buffers and wires as designed; the taps' nets belong to the trees below.
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|arm|tap|early|channel)_} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|arm|tap|early|channel|pad)_} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -88,7 +88,17 @@ set clock_tap_levels 3
 set clock_fanout 8
 set clock_max_skew 0.15
 set clock_max_slew 0.22
-set hold_margin 0.1
+
+# Pad a branch below the taps one buffer at a time while it is a whole pad stage (about 0.1 ns at
+# the slow corner) early. Estimated wires misjudge one tree against another by up to 0.1 ns,
+# so a finer step overshoots.
+set clock_pad_cell sg13g2_buf_16
+set clock_pad_threshold 0.10
+set clock_pad_rounds 5
+
+# Repair hold to 0.15 ns, because sign-off's extraction at the fast corner reads 60 to 75 ps less
+# hold slack at the SRAM inputs than the estimated wires that the repair works on.
+set hold_margin 0.15
 
 # Keep limits with margin, because delay cells and long wires into the SRAMs read slower once
 # extracted than estimated.
