@@ -159,6 +159,54 @@ proc clock_of {pin} {
   return $names
 }
 
+# Name the branch that a clock pin hangs on: the trunk's tap, early buffer or channel buffer that
+# it reaches first, and the clock gate on the way.
+proc branch_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set gate ""
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "port"
+    }
+    set name [string map {\\ ""} [$driver getName]]
+    if {[regexp {^clk_(tap|early|channel)_} $name]} {
+      return [expr {$gate eq "" ? $name : "$gate via $name"}]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+      set gate $name
+    }
+    if {$input eq "NULL"} {
+      return "$name (no clock input)"
+    }
+    set net [$input getNet]
+  }
+  return "unconnected"
+}
+
+# Keep a pin's latency under its branch and note the clock's earliest and latest pins.
+proc note_branch {clock pin value} {
+  global branch_values extremes
+  lappend branch_values($clock|[branch_of $pin]) $value
+  set name [get_full_name $pin]
+  if {![info exists extremes($clock)]} {
+    set extremes($clock) [list $value $name $value $name]
+  }
+  lassign $extremes($clock) low low_name high high_name
+  if {$value < $low} {
+    set extremes($clock) [list $value $name $high $high_name]
+  } elseif {$value > $high} {
+    set extremes($clock) [list $low $low_name $value $name]
+  }
+}
+
 # sinks of each clock: register clock pins and SRAM clock pins
 set register_pins [all_registers -edge_triggered -clock_pins]
 set macro_pins {}
@@ -184,6 +232,7 @@ foreach pin $register_pins {
   }
   set instance [get_name [get_cells -of_objects $pin]]
   dict set registers [lindex $clocks 0] $instance $value
+  note_branch [lindex $clocks 0] $pin $value
 }
 foreach pin $macro_pins {
   set clocks [clock_of $pin]
@@ -193,6 +242,7 @@ foreach pin $macro_pins {
     continue
   }
   dict set srams [lindex $clocks 0] [get_full_name $pin] [list [get_name [get_cells -of_objects $pin]] $value]
+  note_branch [lindex $clocks 0] $pin $value
 }
 
 # registers whose D or Q reaches a data port through logic only
@@ -261,6 +311,15 @@ foreach clock $clock_names {
   } else {
     say "  taps: none on $clock"
   }
+
+  # latency by branch below the trunk
+  say [format "  %-60s %6s %8s %8s %8s" branch count min mean max]
+  foreach key [lsort [array names branch_values $clock|*]] {
+    lassign [spread $branch_values($key)] count low mean high
+    say [format "  %-60s %6d %8.3f %8.3f %8.3f" [string range $key [string length $clock|] end] $count $low $mean $high]
+  }
+  lassign $extremes($clock) low low_name high high_name
+  say [format "  earliest %s at %.3f ns, latest %s at %.3f ns" $low_name $low $high_name $high]
 
   # port registers against the mean arrival of the clock's registers and against their own
   set port_values {}
