@@ -313,8 +313,8 @@ proc pad_branch {net} {
 }
 
 # Pad every branch that is earlier than the latest tap tree as built. The tree builder sizes each
-# tree on its own, so a tap with over a thousand sinks gets one level more than a tap with six
-# hundred, and a channel's short tree ends early. Latencies are the late ones at the slow corner,
+# tree on its own and gives some taps one level more than others, and a channel's short tree
+# ends early. Latencies are the late ones at the slow corner,
 # on estimated wires, and the target stays fixed, so that a pad's overshoot is not chased.
 set roots {}
 for {set index 0} {$index < $tap_count} {incr index} {
