@@ -9,3 +9,5 @@ route5,2026-12-23,6eb45b8,GDS,0.390,0.000,0.038,48 edges by 48 tracks over derat
 route6,2026-12-24,5cbda37,GDS,0.360,0.000,0.025,11 edges by 11 tracks over derated capacity (free tracks),0,1105600,timing routing antenna placement grid and macros groups all pass; 1697 reset drivers at size 4; clock report and scan shift of all 8 chains pass
 full2,2026-12-24,2593f8e,whole sign-off (stopped in DRC),,,,,,,27 checks passed; stopped in the DRC deck once a stale pending row was seen to fail the record check
 full3,2026-12-24,1ce8c89,whole sign-off,0.360,0.000,0.025,0 after the incremental route,0,1105620,SIGNOFF PASS with 29 checks; own checks pass (four-state; scan shift of 8 chains; clock report)
+timing1a,2026-12-24,7652e79,GDS,0.360,0.000,0.025,11 edges by 11 tracks over derated capacity (free tracks),0,1105616,slack clocks and electrical groups pass; clock skew 0.522 ns; 1795 hold cells; same figures as full3
+timing1b,2026-12-24,a0d5f67,GDS,0.467,0.000,0.089,3 edges by 3 tracks over derated capacity (free tracks),0,1108185,gates and channels fed one trunk stage ahead and 19 pad buffers at early branches; hold margin 0.15 ns; clock skew 0.292 ns; 1857 hold cells; slack clocks and electrical groups pass
