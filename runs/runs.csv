@@ -15,3 +15,5 @@ trial2,2026-12-24,661bea8,global route (second revision outline),0.518,0.000,0.1
 rev1_t1,2026-12-24,2994d75,sign-off layout and timing groups,0.517,0.000,0.045,0 in both passes,0,1105800,first revision on the route8 floorplan; placement grid macros antenna routing electrical slack clocks sdc power pass
 eco1,2026-12-24,11a761a,sign-off layout timing and frozen groups,0.390,0.000,0.061,0,0,1114400,second revision by ECO; frozen logic fails (840 cones rebuilt by setup repair); clock-pin slew 190 ps at typical on 16 pins
 eco2,2026-12-24,8893235,sign-off frozen electrical slack clocks placement,0.406,0.000,0.033,0,0,1108100,second revision by ECO with setup repair held to sizes and buffers; own checks pass (scan shift; clock report; outline 55.8%; pin comparison)
+timing1a,2026-12-24,7652e79,GDS,0.360,0.000,0.025,11 edges by 11 tracks over derated capacity (free tracks),0,1105616,slack clocks and electrical groups pass; clock skew 0.522 ns; 1795 hold cells; same figures as full3
+timing1b,2026-12-24,a0d5f67,GDS,0.467,0.000,0.089,3 edges by 3 tracks over derated capacity (free tracks),0,1108185,gates and channels fed one trunk stage ahead and 19 pad buffers at early branches; hold margin 0.15 ns; clock skew 0.292 ns; 1857 hold cells; slack clocks and electrical groups pass
