@@ -73,7 +73,7 @@ detail-place: $(FLOW_DIR)/5_dplace.odb
 place: detail-place
 
 # scan chains stitched by location
-LAYOUT_SETTINGS := $(FLOW_SETTINGS) flow/corners.tcl flow/fences.tcl
+LAYOUT_SETTINGS := $(FLOW_SETTINGS) flow/corners.tcl flow/fences.tcl flow/repairs.tcl
 
 $(FLOW_DIR)/5_1_stitch.odb: $(FLOW_DIR)/5_dplace.odb flow/stitch.tcl $(LAYOUT_SETTINGS)
 	$(PLACE_AND_ROUTE) flow/stitch.tcl 2>&1 | tee $(LOG_DIR)/5_1_stitch.log

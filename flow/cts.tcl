@@ -5,6 +5,7 @@ set_thread_count $layout_threads
 read_db $flow_dir/5_1_stitch.odb
 source flow/corners.tcl
 source flow/fences.tcl
+source flow/repairs.tcl
 read_sdc $sdc_func
 source $rc_file
 set_dont_use $dont_use_cells
@@ -416,30 +417,8 @@ detailed_placement
 repair_timing -hold -hold_margin $hold_margin
 pull_into_fences
 
-# Drive every reset net from a size-4 buffer or inverter at least. The repairs leave size-1
-# cells on the reset tree that meet the slew limit on estimated wires and miss it by 6% on
-# sign-off's slow wires.
-set resized 0
-foreach net [$block getNets] {
-  set resets 0
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-      incr resets
-    } elseif {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$resets == 0 || $driver eq "NULL" || [$driver isDoNotTouch]} {
-    continue
-  }
-  set name [[$driver getMaster] getName]
-  if {[regexp {^sg13g2_(buf|inv)_(1|2)$} $name -> kind]} {
-    $driver swapMaster [$db findMaster sg13g2_${kind}_4]
-    incr resized
-  }
-}
-puts "clock tree: $resized drivers of reset nets raised to size 4"
+# Drive every reset net from a size-4 cell at least (flow/repairs.tcl).
+raise_reset_drivers
 detailed_placement
 check_placement
 
