@@ -82,7 +82,7 @@
       "+test=sizes +case=narrow,wide +seed=5",
       "+test=modes +case=modes +seed=6",
       "+test=tokens +case=tokens +seed=7",
-      "+test=backpressure +case=multi +seed=8",
+      "+test=backpressure +case=multi,modes +seed=8",
       "+test=dma +case=multi +seed=9",
       "+test=reset_clk +case=multi +seed=10",
       "+test=reset_fab +case=multi +seed=11",
