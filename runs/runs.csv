@@ -9,3 +9,7 @@ route5,2026-12-23,6eb45b8,GDS,0.390,0.000,0.038,48 edges by 48 tracks over derat
 route6,2026-12-24,5cbda37,GDS,0.360,0.000,0.025,11 edges by 11 tracks over derated capacity (free tracks),0,1105600,timing routing antenna placement grid and macros groups all pass; 1697 reset drivers at size 4; clock report and scan shift of all 8 chains pass
 full2,2026-12-24,2593f8e,whole sign-off (stopped in DRC),,,,,,,27 checks passed; stopped in the DRC deck once a stale pending row was seen to fail the record check
 full3,2026-12-24,1ce8c89,whole sign-off,0.360,0.000,0.025,0 after the incremental route,0,1105620,SIGNOFF PASS with 29 checks; own checks pass (four-state; scan shift of 8 chains; clock report)
+mutants2a,2026-12-24,7652e79,mutants,,,,,,,default draw: all 26 of 30 and control 18 of 20 caught (pass); survivors 2 3 14 23 and control 90 100
+mutants2b,2026-12-24,7652e79,mutants,,,,,,,draw of seed 2: all 24 of 30 (fail) and control 19 of 20; survivors 5 8 15 16 21 29 and control 100
+mutants2c,2026-12-24,b7beee8,mutants,,,,,,,default draw with bench and coverage: all 27 of 30 and control 18 of 20 (pass); bench 16 of 16; survivors 2 3 14
+mutants2d,2026-12-24,b7beee8,mutants,,,,,,,draw of seed 2 with bench and coverage: all 26 of 30 and control 19 of 20 (pass); bench 16 of 16; survivors 8 16 21 29
