@@ -75,6 +75,8 @@ cycle, and the two-cycle bool step brings it back to 1 whenever a result arrives
 (seed 2, 29) is left waiting after an abort until the next frame's first header bool clears it,
 because the shared bool decoder reports every result to every reader.
 
-Not run: gate-level simulation and the other sign-off groups, and draws other than the default and
-seed 2. The control survivors (default 90 and 100, seed 2 100) were not studied, as both control
+Because every bench run is repeated on the netlists, ``--only gatesim`` was also run on commit
+b7beee8, with the synthesized and final netlists of an unchanged copy of the same RTL. It passed 24
+of 24 in 453 s, and ``refresh0`` took 42 to 48 s on each netlist start, against about 6 s on the
+RTL. The other sign-off groups and draws other than the default and seed 2 were not run. The control survivors (default 90 and 100, seed 2 100) were not studied, as both control
 counts stay well above their bar of 14.
