@@ -17,3 +17,7 @@ eco1,2026-12-24,11a761a,sign-off layout timing and frozen groups,0.390,0.000,0.0
 eco2,2026-12-24,8893235,sign-off frozen electrical slack clocks placement,0.406,0.000,0.033,0,0,1108100,second revision by ECO with setup repair held to sizes and buffers; own checks pass (scan shift; clock report; outline 55.8%; pin comparison)
 timing1a,2026-12-24,7652e79,GDS,0.360,0.000,0.025,11 edges by 11 tracks over derated capacity (free tracks),0,1105616,slack clocks and electrical groups pass; clock skew 0.522 ns; 1795 hold cells; same figures as full3
 timing1b,2026-12-24,a0d5f67,GDS,0.467,0.000,0.089,3 edges by 3 tracks over derated capacity (free tracks),0,1108185,gates and channels fed one trunk stage ahead and 19 pad buffers at early branches; hold margin 0.15 ns; clock skew 0.292 ns; 1857 hold cells; slack clocks and electrical groups pass
+mutants2a,2026-12-24,7652e79,mutants,,,,,,,default draw: all 26 of 30 and control 18 of 20 caught (pass); survivors 2 3 14 23 and control 90 100
+mutants2b,2026-12-24,7652e79,mutants,,,,,,,draw of seed 2: all 24 of 30 (fail) and control 19 of 20; survivors 5 8 15 16 21 29 and control 100
+mutants2c,2026-12-24,b7beee8,mutants,,,,,,,default draw with bench and coverage: all 27 of 30 and control 18 of 20 (pass); bench 16 of 16; survivors 2 3 14
+mutants2d,2026-12-24,b7beee8,mutants,,,,,,,draw of seed 2 with bench and coverage: all 26 of 30 and control 19 of 20 (pass); bench 16 of 16; survivors 8 16 21 29
