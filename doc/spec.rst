@@ -512,6 +512,13 @@ east and west. The arms feed taps in the engine, front-end and header-decoder
 regions at matched delay, and the tree builder takes over below the taps. Plan
 on about 2 ns of insertion delay (estimate).
 
+The clock gates and the ``u_prob_lo`` channels take the clock from the trunk one
+stage ahead of their tap, because their trees are shallower or spread wider
+than a tap's. Once the trees are built, every branch that arrives more than
+0.1 ns before the latest tap tree gets a buffer at its root, until none does.
+The routed layout then has about 3 ns of insertion delay and 0.3 ns of skew
+over all ``clk`` pins (run records timing1 and full5).
+
 The reason is the port registers. They stand near x ≈ 100 µm (status), near the
 south pin gap (``m_axis``) and near the east edge (``hdr``). The sign-off holds
 every register on a port path within 300 ps of the mean clock arrival (500 ps

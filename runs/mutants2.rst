@@ -68,7 +68,9 @@ show a stated order at that point. The probability select of engine 1 (default, 
 ring 2 (default, 14) can only act on a write into a full ring. That needs more beats kept than
 credits given, and the input side drops a burst that starts without a request and every beat past
 16. No formal proof of that was run, because it spans both clocks, the input FIFO and the freed
-counts. The handoff's direct path from engine 3 to engine 0 (seed 2, 8) and the staging arbiter's
+counts. What stands in for it is a check over the runs: the block flags a write into a full ring
+on ``status_error``, and every run fails on an unexpected ``status_error``, so the unmutated block
+never met the condition in any run of either draw. The handoff's direct path from engine 3 to engine 0 (seed 2, 8) and the staging arbiter's
 pointer (seed 2, 16) change only timing. The measured workload frame took 323,468 cycles with each
 of them and without them. The header's update reader (seed 2, 21) inverts its waiting flag in every
 cycle, and the two-cycle bool step brings it back to 1 whenever a result arrives. The tree reader
