@@ -35,7 +35,7 @@ block in it.
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``,
        ``m_axis_tlast`` (67 pins)
      - Metal2, 1.44 µm
-     - in the south pin gap, 2,142 to 2,237 µm from the west edge
+     - in the south pin gap, 2,211 to 2,306 µm from the west edge
    * - east
      - ``hdr_data``, ``hdr_valid``, ``hdr_ready``, ``hdr_last`` (67 pins)
      - Metal3, 1.26 µm
