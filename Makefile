@@ -196,7 +196,6 @@ ci:
 .PHONY: four-state four-state-demo scan-shift scan-shift-demo clock-report clock-report-demo
 CHECK_DIR := $(BUILD)/checks
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
-CTS_DEF ?= $(FLOW_DIR)/final.def
 
 four-state: $(SYNTH_DIR)/edec.v
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.py --netlist $(SYNTH_DIR)/edec.v
@@ -214,8 +213,10 @@ scan-shift-demo: $(SCAN_NETLIST)
 	! scripts/scan_shift.py --netlist $(CHECK_DIR)/scan_shift/tied.v --chains $(FLOW_DIR)/scan_chains.tsv --build $(CHECK_DIR)/scan_shift/demo > $(CHECK_DIR)/scan_shift/demo.log 2>&1
 	grep "chain 3: .* bits wrong" $(CHECK_DIR)/scan_shift/demo.log
 
-clock-report: $(CTS_DEF)
-	scripts/clock_report.sh $(CTS_DEF)
+# The final layout is read with its own extracted parasitics at both corners; estimates from the
+# placement put the port registers of the east end up to 0.16 ns later than extraction does.
+clock-report: $(FLOW_DIR)/final.odb
+	scripts/clock_report.sh $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.spef
 
 clock-report-demo: $(FLOW_DIR)/5_dplace.odb
 	@mkdir -p $(CHECK_DIR)/clock
@@ -236,7 +237,7 @@ signoff-edec signoff-edec_rev2: signoff-%:
 	  status=$$?; tail -40 $(BUILD)/signoff/$*.log; exit $$status
 
 own-checks: gds rev2-gds
-	$(MAKE) four-state scan-shift clock-report outline scan-shift-rev2 clock-report-rev2 outline-rev2
+	$(MAKE) -k four-state scan-shift clock-report outline scan-shift-rev2 clock-report-rev2 outline-rev2
 	$(MAKE) pins pins-rev2
 	$(MAKE) compare-pins
 
@@ -252,7 +253,7 @@ scan-shift-rev2: $(REV2_DIR)/final.odb
 	scripts/scan_shift.py --netlist $(REV2_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv --build $(CHECK_DIR)/scan_shift_rev2
 
 clock-report-rev2: $(REV2_DIR)/final.odb
-	scripts/clock_report.sh -out $(CHECK_DIR)/clock_rev2 $(REV2_DIR)/final.def
+	scripts/clock_report.sh -out $(CHECK_DIR)/clock_rev2 $(REV2_DIR)/final.def $(REV2_DIR)/final.spef $(REV2_DIR)/final.spef
 
 # hand-off views of a routed revision: the abstract and each corner's model in sessions of their own,
 # then parasitics, reports and stand-alone constraints for each mode and corner in the open timer
