@@ -88,9 +88,10 @@ fails.
        a 45 µm channel whose ends touch the next macro, with no way out.
      - high
      - ``u_prob_hi`` MX faces the band, ``u_prob_lo`` MX faces a 60 µm channel,
-       and 80 µm outlets open at both ends of every pair.
+       and outlets open at both ends of every pair (100 µm since run route8).
      - global route of the macro floorplan
-     - passes, trial global route of run place1
+     - passes, no overflow in either global-route pass of runs route8 and
+       full5
    * - 9
      - Engine 3 finishes column *c* just after its write phase. Wait, write,
        read and transport take 7 cycles to engine 0, more than the 6 allowed.
@@ -107,7 +108,7 @@ fails.
      - An unloaded trunk runs to the centre and splits into equal arms with
        matched taps, about 2 ns of insertion.
      - clock tree latency report at slow and fast, sign-off port skew
-     - passes, run full1 (taps within 53 ps at slow)
+     - passes, run full5 (port registers within 0.175 ns of the mean)
    * - 11
      - The SRAM inputs need about 1.0 ns of hold at slow and 0.4 ns at fast,
        and a register beside the macro launches in about 0.3 ns. Some 700 pins
@@ -116,7 +117,7 @@ fails.
      - About 1,500 delay cells are budgeted in area and channel space, and hold
        is repaired at both corners with margin.
      - hold at the SRAM pins after placement and after the tree
-     - passes, run full1 (hold +0.029 ns at fast)
+     - passes, run full5 (hold +0.083 ns at fast)
    * - 12
      - A 3,960 × 990 µm core with a 10 µm margin gives a 3.94:1 die.
      - low

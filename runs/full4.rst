@@ -37,4 +37,4 @@ power, workload (mW)              63.5
 ================================  ==============  ==============
 
 Two whole runs side by side took 22 to 33 GB of memory here; four do not fit in 47 GB. The second revision was
-signed off in full5.
+signed off in full5 (runs/full5.rst).

@@ -21,3 +21,6 @@ mutants2a,2026-12-24,7652e79,mutants,,,,,,,default draw: all 26 of 30 and contro
 mutants2b,2026-12-24,7652e79,mutants,,,,,,,draw of seed 2: all 24 of 30 (fail) and control 19 of 20; survivors 5 8 15 16 21 29 and control 100
 mutants2c,2026-12-24,b7beee8,mutants,,,,,,,default draw with bench and coverage: all 27 of 30 and control 18 of 20 (pass); bench 16 of 16; survivors 2 3 14
 mutants2d,2026-12-24,b7beee8,mutants,,,,,,,draw of seed 2 with bench and coverage: all 26 of 30 and control 19 of 20 (pass); bench 16 of 16; survivors 8 16 21 29
+full4,2026-12-24,16213d6,whole sign-off of both revisions,0.517,0.000,0.045,0 in both passes,0,1105840,edec SIGNOFF PASS with 29 checks; edec_rev2 killed for want of memory after 26 checks passed; own checks pass on both
+full5,2026-12-24,ee64c3e,whole sign-off (edec),0.333,0.000,0.083,0 in both passes,0,1110674,SIGNOFF PASS with 29 checks and the outline goal; figures recorded; own checks pass at 1cc7f67 (clock report on extracted parasitics); release passes
+full5_rev2,2026-12-24,ee64c3e,whole sign-off (edec_rev2),0.375,0.000,0.099,0 in both passes,0,1114281,SIGNOFF PASS with 30 checks (frozen logic and pins; cut die goal); run again alone after a kill for want of memory; pin comparison 0 moved on N S W

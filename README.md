@@ -4,37 +4,64 @@ Kettledrum-EDEC is the VP8 multi-partition token decoder of a video-conferencing
 partitions and configuration packets from the stream DMA on a 64-bit AXI4-Stream, decodes the frame and macroblock
 headers and the DCT tokens of four interleaved macroblock rows at once, and sends header records east and coefficient
 records south. It is one flat level, `edec`, in IHP SG13G2 at 122.4 MHz with 13 of the kit's SRAMs, delivered in two
-revisions of one netlist.
+revisions of one netlist: `edec`, and `edec_rev2`, whose east 5% of the length goes to the east neighbour.
 
-![Routed layout of edec](doc/layout.png)
+![Routed layout of the first revision](doc/layout.png)
 
-The picture shows the routed design: the staging, flag and context SRAMs along the north edge, the four engines'
-probability SRAM pairs and the handoff ring along the south edge, and the logic band between them.
+![Routed layout of the second revision, at the same scale](doc/layout_rev2.png)
+
+The pictures show the routed revisions: the staging, flag and context SRAMs along the north edge, the four engines'
+probability SRAM pairs and the handoff ring along the south edge, and the logic band between them. The second revision
+is the first one cut by an ECO (`eco/rev2/README.rst`).
 
 ## Status
 
-The first revision is **signed off**: run `full3` (`make gds` and the whole sign-off on a clean clone of commit
-1ce8c89) ended in `SIGNOFF PASS` with 29 checks passed, and the project's own checks (four-state reset, scan shift of all
-eight chains, clock report) passed on the same build (`runs/full3.rst`). The second revision of the late change is not
-built yet. Each run is recorded in `runs/`.
+Both revisions are **signed off**. Run `full5` (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+ee64c3e) ended in `SIGNOFF PASS` for `edec` (29 checks passed) and, run again alone in the same checkout after it was
+killed for want of memory, for `edec_rev2` (30 checks passed, the frozen logic and pins among them). The project's own
+checks passed on both layouts once the clock report read the layouts' extracted parasitics (commit 1cc7f67, which
+changes no file that the layouts are built from). `signoff run --release` then passed on both configurations. The
+pin comparison shows 0 moved pins on the north, south and west edges and 0 moved SRAMs. Each run is recorded in
+`runs/` (`runs/full5.rst` for these).
+
+Open, and not part of the sign-off verdict:
+
+- Mutant survivors rest on a reading of the RTL, not on a proof or a killing test: three of the default draw (the
+  merge's take during an abort, an index that the simulator wraps, and the ring-full compare, for which the bench only
+  shows over every run that the block never flags a write into a full ring) and four of the draw with `--seed 2`
+  (`tb/README.rst`, `runs/mutants2.rst`). Both draws pass their bars.
+- The three RC corners are the kit's one nominal extraction scaled by 1.12 and 0.88, and the SRAMs are black boxes in
+  LVS; both are sign-off's own notes.
 
 **RTL freeze**: the RTL is frozen at commit 41cfc79. The scan netlist of that RTL at 50% starting utilization gives a die
-of 4,233.60 x 1,058.40 um (4.481 mm2) and a core of 4,213.44 x 1,035.72 um.
+of 4,233.60 x 1,058.40 um (4.481 mm2), which the specification's limits now hold as a goal.
 
-| target | specification | measured in `full3` |
-|---|---|---|
-| throughput, 1080p30 | at most 500 cycles a macroblock | 337 (bench run `test=workload`) |
-| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0 | +0.360 ns worst over both modes and three corners |
-| hold, slow and fast | >= 0 | +0.025 ns worst |
-| fabric clock | 100 MHz, asynchronous | met; crossings listed and checked |
-| scan shift | 25 MHz, eight chains | timed; all eight chains shift (`make scan-shift`) |
-| clock | port registers within 300 ps of the mean | port skew 0.151 ns; clock-pin slew 105 ps at typical |
-| size | about 32,000 cells | 50,880 cells after synthesis (header decoder about 19,600) |
-| outline | 4:1, 50% starting utilization | 4,233.60 x 1,058.40 um; 52.8% after routing |
-| static IR drop | under 3% per rail | 0.07% |
-| power, workload | | 63.4 mW |
-| signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, no router violation |
-| DRC and LVS | clean | clean |
+| target | specification | `edec` (full5, ee64c3e) | `edec_rev2` (full5, ee64c3e) |
+|---|---|---|---|
+| throughput, 1080p30 | at most 500 cycles a macroblock | 337 (bench run `test=workload`) | 337 (same RTL) |
+| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0 | +0.333 ns | +0.375 ns |
+| hold, all corners | >= 0 | +0.083 ns (fast) | +0.099 ns (fast) |
+| fabric clock | 100 MHz, asynchronous | met; crossings listed and checked | met; crossings listed and checked |
+| scan shift | 25 MHz, eight chains | timed; 8 chains shift 19,662 bits | timed; 8 chains shift 19,662 bits |
+| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner |
+| port registers | within 300 ps of the clock's mean | 0.175 ns | 0.204 ns |
+| clock | | latency 2.92 ns, skew 0.435 ns, slew 101 ps (typical) | latency 2.92 ns, skew 0.453 ns, slew 129 ps |
+| size | about 32,000 cells (the limits plan 64,000) | 50,880 cells after synthesis | same netlist, buffers and sizes aside |
+| outline | 4:1, 50% starting utilization, die at most 4,481,000 um2 | 4,233.60 x 1,058.40 um, 4,480,842 um2; 53.0% after routing | 4,021.92 x 1,058.40 um, 4,256,800 um2; 55.8% after routing |
+| late change | east 5% cut, N/S/W pins and SRAMs kept | | 0 pins moved on N, S, W; 67 east pins moved with the edge; 0 SRAMs moved |
+| static IR drop | under 3% per rail | 0.06% | 0.08% |
+| power, workload | | 63.8 mW | 63.8 mW |
+| signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, no router violation | routed on Metal2 to Metal5, no router violation |
+| DRC and LVS | clean | clean | clean |
+
+## Release 1.0
+
+Release 1.0 holds both revisions at the figures above. They come from the clean-checkout `make signoff` of commit
+ee64c3e (run `full5`); the records, the recorded figures in `runs/signoff.csv` and the clock report's parasitics followed
+in later commits, none of which changes the RTL, the constraints, the flow or the ECO. `signoff run signoff/edec.toml
+--release` and `signoff run signoff/edec_rev2.toml --release` both ended in `SIGNOFF PASS` in that checkout, with every
+recorded figure within its 2% (the release leaves out the DRC deck's extra rules, which the whole runs passed). The
+hand-off views of each revision (`make views-all`) are described in `doc/integration.rst`.
 
 ## Using it
 
@@ -50,12 +77,15 @@ the design off.
 | `make ci` | the test command: model and table checks, sign-off of lock, design, bench, coverage and mutants, then the flow through placement with its floorplan check, equivalence and early sign-off |
 | `make bench` | the twelve testbench runs under sign-off |
 | `make model-check` | regenerates tables and cases and compares them with the committed ones, and checks the model |
-| `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `stitch`, `cts`, `route-global`, `route-detail`, `finish`, `gds` | the flow's stages, each restarting from its inputs (`flow/README.rst`) |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC |
-| `make signoff` | the whole sign-off of the routed layout, then the four-state, scan shift and clock checks |
-| `make layout-picture`, `congestion-picture` | the layout picture above and `doc/congestion.png` |
+| `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `stitch`, `cts`, `route-global`, `route-detail`, `finish`, `gds` | the first revision's stages, each restarting from its inputs (`flow/README.rst`) |
+| `make rev2` | the second revision by ECO on the first one's routed layout, to `build/rev2/flow/final.gds` |
+| `make views-all` | the hand-off views of both revisions in `build/views/edec` and `build/views/edec_rev2`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC by mode and corner, timing reports and the pin file |
+| `make pins pins-rev2 compare-pins` | the pin files of both revisions in `pins/` and their comparison |
+| `make signoff` | both revisions to GDS, the whole sign-off of each, then the own checks on each layout and the pin comparison |
+| `make layout-picture`, `layout-picture-rev2`, `congestion-picture` | the pictures above and `doc/congestion.png` |
 
-Build results go under `build/`, which you can make a link to a larger disk.
+Build results go under `build/`, which you can make a link to a larger disk. Two whole sign-offs side by side took up
+to 33 GB of memory here.
 
 ## Layout of the repository
 
@@ -67,8 +97,10 @@ Build results go under `build/`, which you can make a link to a larger disk.
 | `tests/cases/` | generated test streams and expected records |
 | `constraints/` | SDC by mode |
 | `flow/` | layout stages in Tcl |
+| `eco/rev2/` | the second revision's ECO and its make rules |
+| `pins/` | the pin files of both revisions, generated from their routed layouts |
 | `tools/` | the tool-specific scripts and make include |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and pending items |
+| `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification and guides |
 | `runs/` | the table of runs and their records |
