@@ -111,7 +111,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "RFC 6386, VP8 Data Format and Decoding Guide",
+      "VP8 Data Format and Decoding Guide",
       "AMBA AXI4-Stream Protocol Specification"
     ]
   }

@@ -251,7 +251,7 @@ Duties of the neighbours
 Reconstruction must:
 
 * Dequantize the coefficient values itself, because they are token values. It
-  uses the ``FRAME`` and ``SEGMENT_Q`` records of the frame (RFC 6386, sections
+  uses the ``FRAME`` and ``SEGMENT_Q`` records of the frame (VP8 Data Format and Decoding Guide, sections
   9.6 and 14.1).
 * Hold the segment map, one segment number for each of up to 128 × 128
   macroblocks. It sets the whole map to 0 at every key frame, stores the codes

@@ -6,7 +6,7 @@ Kettledrum-EDEC takes VP8 frames from the stream DMA on one AXI4-Stream input
 and returns two record streams, header records for the motion-compensation
 prefetch and coefficient records for reconstruction. This document gives
 everything that can be observed at its ports. You can verify the block against
-it without reading the RTL. Record contents follow RFC 6386. How the block is
+it without reading the RTL. Record contents follow the VP8 Data Format and Decoding Guide. How the block is
 built is in the specification (Kettledrum-EDEC specification).
 
 Ports
@@ -279,7 +279,7 @@ Every packet has one ``s_axis_tdest``, taken from its first beat, and ends with
      - reserved
      - dropped, and ``status_error`` is set
 
-The frame tag, the key frame's start code and size (RFC 6386, section 9.1) and
+The frame tag, the key frame's start code and size (VP8 Data Format and Decoding Guide, section 9.1) and
 the table of token partition sizes (section 9.5) are not sent. The
 configuration packet carries what they hold. Each partition is sent from its
 first byte, little-endian, with byte 8\ *i* + *j* of the partition in beat *i*,
@@ -492,8 +492,8 @@ not listed are 0. For each frame the records come in this order:
 
 The segment, loop-filter and delta values are the ones in force for the frame.
 They persist between frames, and a key frame resets them to 0 with delta mode
-(RFC 6386, sections 9.3 and 9.4). Motion vectors are final, that is the
-prediction plus the decoded difference (RFC 6386, sections 5, 17 and 18).
+(VP8 Data Format and Decoding Guide, sections 9.3 and 9.4). Motion vectors are final, that is the
+prediction plus the decoded difference (VP8 Data Format and Decoding Guide, sections 5, 17 and 18).
 
 Coefficient records
 ===================
@@ -533,7 +533,7 @@ bits not listed are 0.
    * -
      - [19 + *b*]
      - nonzero context of block *b*: set when its tokens did not start with
-       end-of-block (RFC 6386, section 13.3), so a block of zero tokens
+       end-of-block (VP8 Data Format and Decoding Guide, section 13.3), so a block of zero tokens
        that runs to position 16 is flagged without any ``COEF`` record
    * - 2 ``FRAME_END``
      -
@@ -547,7 +547,7 @@ A ``COEF`` record is sent only for a nonzero value. A macroblock sends its
 to 19 and V 20 to 23, each block in coefficient order, followed by its
 ``MB_END``. A skipped macroblock sends only its ``MB_END``. Reconstruction must
 dequantize the values itself, from ``y_ac_qi``, the five deltas and, with
-segmentation enabled, the segment's quantizer value (RFC 6386, sections 9.6
+segmentation enabled, the segment's quantizer value (VP8 Data Format and Decoding Guide, sections 9.6
 and 14.1).
 
 Segment map
@@ -579,7 +579,7 @@ segmentation_enabled and update_mb_segmentation_map bits of the frame's
 ``FRAME`` record.
 
 At every key frame reconstruction must first set its whole map to 0, because
-VP8 resets the map at a key frame that does not update it (RFC 6386, section
+VP8 resets the map at a key frame that does not update it (VP8 Data Format and Decoding Guide, section
 9.3 and the reference decoder of section 20). A code of 7 in a key frame
 therefore means segment 0.
 

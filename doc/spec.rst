@@ -2,7 +2,7 @@
 Kettledrum-EDEC specification
 =============================
 
-Kettledrum-EDEC decodes the token partitions of VP8 frames (RFC 6386) in the
+Kettledrum-EDEC decodes the token partitions of VP8 frames (VP8 Data Format and Decoding Guide) in the
 video-conferencing decoder SoC, which carries one of them. The stream DMA on
 the north edge delivers each frame as a configuration packet followed by its
 compressed partitions. A header decoder reads the first partition and sends the
@@ -195,7 +195,7 @@ tie ``A_DLY`` and ``B_DLY`` to 1 and hold the BIST inputs inactive. Every SRAM
 output is captured by a register in its wrapper, so read data is valid two
 cycles after the request.
 
-The segment map persists between frames in VP8 (RFC 6386, section 9.3). At
+The segment map persists between frames in VP8 (VP8 Data Format and Decoding Guide, section 9.3). At
 128 × 128 macroblocks it is 32,768 bits, and none of the thirteen SRAMs has
 room for it (``u_ctx_above`` is full with two words a column). The block
 therefore sends the segment number only when a frame updates the map and a
@@ -237,7 +237,7 @@ engine ``ENGINES`` − 1, which stands nearest to it.
 
 The key frame with ``refresh_entropy_probs`` = 0 writes two words per entry,
 because VP8 saves the probabilities after loading the defaults and before
-applying the updates (RFC 6386, sections 9.11 and 19.2). The mode and
+applying the updates (VP8 Data Format and Decoding Guide, sections 9.11 and 19.2). The mode and
 motion-vector probabilities in the header decoder follow the same save and
 restore rule.
 
@@ -720,7 +720,7 @@ Sources of the numbers
    * - standard-cell area and cell counts
      - the first estimate, until the first synthesis
    * - VP8 decoding
-     - RFC 6386, sections 7 (bool decoder), 9 (frame header), 11 and 16
+     - VP8 Data Format and Decoding Guide, sections 7 (bool decoder), 9 (frame header), 11 and 16
        (modes), 13 (tokens), 17 and 18 (motion vectors)
    * - stream handshake
      - AMBA AXI4-Stream Protocol Specification, section 2.2

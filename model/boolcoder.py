@@ -10,7 +10,7 @@ def split_of(span, prob):
 
 
 class BoolEncoder:
-    """Arithmetic encoder of RFC 6386 section 7.
+    """Arithmetic encoder of the VP8 Data Format and Decoding Guide, section 7.
 
     The code value is kept as the emitted bytes followed by `low`, which holds
     `width` bits. A carry out of `low` is added into the emitted bytes.
@@ -97,7 +97,7 @@ def tree_path(tree, symbol, start=0):
 
 
 class BoolDecoder:
-    """Decoder of RFC 6386 section 7.3. Bytes past the end read as zero."""
+    """Decoder of the VP8 Data Format and Decoding Guide, section 7.3. Bytes past the end read as zero."""
 
     def __init__(self, data, start=0, end=None):
         self.data = data

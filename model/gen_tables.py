@@ -59,16 +59,16 @@ def render():
     out.append("package edec_tables_pkg;")
     out.append("")
 
-    out.append("  // Default coefficient probabilities, RFC 6386 section 13.5")
+    out.append("  // Default coefficient probabilities, VP8 Data Format and Decoding Guide, section 13.5")
     out.append("  // entry = type*24 + band*3 + ctx, probability p in [8p+7:8p]")
     out += rom("coef_default", 88, "input logic [6:0] entry", "entry", coef_entries(t.COEF_DEFAULT))
     out.append("")
 
-    out.append("  // Coefficient update probabilities, RFC 6386 section 13.4")
+    out.append("  // Coefficient update probabilities, VP8 Data Format and Decoding Guide, section 13.4")
     out += rom("coef_update_prob", 88, "input logic [6:0] entry", "entry", coef_entries(t.COEF_UPDATE_PROB))
     out.append("")
 
-    out.append("  // Key-frame subblock mode probabilities by {above, left}, RFC 6386 section 11.5")
+    out.append("  // Key-frame subblock mode probabilities by {above, left}, VP8 Data Format and Decoding Guide, section 11.5")
     entries = []
     for above in range(10):
         for left in range(10):
@@ -76,25 +76,25 @@ def render():
     out += rom("kf_bmode_prob", 72, "input logic [3:0] above, input logic [3:0] left", "{above, left}", entries)
     out.append("")
 
-    out.append("  // Motion vector probabilities, comp 0 row and 1 column, RFC 6386 section 17.2")
+    out.append("  // Motion vector probabilities, comp 0 row and 1 column, VP8 Data Format and Decoding Guide, section 17.2")
     out += rom("mv_default_prob", 152, "input logic comp", "comp",
                [(comp, 1, t.MV_DEFAULT_PROB[comp]) for comp in range(2)])
     out += rom("mv_update_prob", 152, "input logic comp", "comp",
                [(comp, 1, t.MV_UPDATE_PROB[comp]) for comp in range(2)])
     out.append("")
 
-    out.append("  // Inter mode probabilities by near-mv counts, RFC 6386 section 16.3")
+    out.append("  // Inter mode probabilities by near-mv counts, VP8 Data Format and Decoding Guide, section 16.3")
     out += rom("mode_context", 32, "input logic [2:0] idx", "idx",
                [(index, 3, t.MODE_CONTEXTS[index]) for index in range(6)])
     out.append("")
 
-    out.append("  // Subblock mv reference probabilities, RFC 6386 section 17.1")
+    out.append("  // Subblock mv reference probabilities, VP8 Data Format and Decoding Guide, section 17.1")
     out.append("  // ctx 0 normal, 1 left zero, 2 above zero, 3 left equals above, 4 both zero")
     out += rom("sub_mv_ref_prob", 24, "input logic [2:0] ctx", "ctx",
                [(index, 3, t.SUB_MV_REF_PROB[index]) for index in range(5)])
     out.append("")
 
-    out.append("  // Mode probabilities, RFC 6386 sections 11.2, 16.2 and 17.1")
+    out.append("  // Mode probabilities, VP8 Data Format and Decoding Guide, sections 11.2, 16.2 and 17.1")
     out.append(localparam("KF_YMODE_PROB", t.KF_YMODE_PROB))
     out.append(localparam("KF_UV_MODE_PROB", t.KF_UV_MODE_PROB))
     out.append(localparam("YMODE_PROB_DEFAULT", t.YMODE_PROB))
@@ -103,20 +103,20 @@ def render():
     out.append(localparam("MBSPLIT_PROB", t.MBSPLIT_PROB))
     out.append("")
 
-    out.append("  // Band of coefficient index i in [3i+2:3i], index 16 included, RFC 6386 section 13.3")
+    out.append("  // Band of coefficient index i in [3i+2:3i], index 16 included, VP8 Data Format and Decoding Guide, section 13.3")
     out.append(localparam("COEF_BANDS", t.COEF_BANDS, 3))
     out.append("")
 
-    out.append("  // Zigzag scan, raster position of decode index i in [4i+3:4i], RFC 6386 section 13.3")
+    out.append("  // Zigzag scan, raster position of decode index i in [4i+3:4i], VP8 Data Format and Decoding Guide, section 13.3")
     out.append(localparam("ZIGZAG", t.ZIGZAG, 4))
     out.append("")
 
-    out.append("  // Extra-bit probabilities, first bit read (most significant) in [7:0], RFC 6386 section 13.2")
+    out.append("  // Extra-bit probabilities, first bit read (most significant) in [7:0], VP8 Data Format and Decoding Guide, section 13.2")
     for category, probs in enumerate(t.PCAT, start=1):
         out.append(localparam(f"PCAT{category}", probs))
     out.append("")
 
-    out.append("  // Extra-bit counts and base values of cat1..cat6 in [8k+7:8k], RFC 6386 section 13.2")
+    out.append("  // Extra-bit counts and base values of cat1..cat6 in [8k+7:8k], VP8 Data Format and Decoding Guide, section 13.2")
     out.append(localparam("DCT_CAT_BITS", [len(p) for p in t.PCAT]))
     out.append(localparam("DCT_CAT_BASE", t.DCT_CAT_BASE))
     out.append("")

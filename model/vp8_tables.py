@@ -1,12 +1,12 @@
 # VP8 constant tables
 
-# Block types (RFC 6386, section 13.3)
+# Block types (VP8 Data Format and Decoding Guide, section 13.3)
 TYPE_Y_AFTER_Y2 = 0
 TYPE_Y2 = 1
 TYPE_CHROMA = 2
 TYPE_Y_WITH_DC = 3
 
-# Tokens (RFC 6386, section 13.2)
+# Tokens (VP8 Data Format and Decoding Guide, section 13.2)
 DCT_0 = 0
 DCT_1 = 1
 DCT_2 = 2
@@ -20,9 +20,9 @@ DCT_CAT5 = 9
 DCT_CAT6 = 10
 DCT_EOB = 11
 
-# Token tree (RFC 6386, section 13.2)
+# Token tree (VP8 Data Format and Decoding Guide, section 13.2)
 # A tree is a flat list of node pairs; a value v > 0 points to the pair at
-# index v and a value v <= 0 is the leaf -v (RFC 6386, section 8.1).
+# index v and a value v <= 0 is the leaf -v (VP8 Data Format and Decoding Guide, section 8.1).
 COEF_TREE = [
     -DCT_EOB, 2,
     -DCT_0, 4,
@@ -37,7 +37,7 @@ COEF_TREE = [
     -DCT_CAT5, -DCT_CAT6,
 ]
 
-# Extra-bit probabilities Pcat1 .. Pcat6, most significant bit first (RFC 6386, section 13.2)
+# Extra-bit probabilities Pcat1 .. Pcat6, most significant bit first (VP8 Data Format and Decoding Guide, section 13.2)
 PCAT = [
     [159],
     [165, 145],
@@ -47,16 +47,16 @@ PCAT = [
     [254, 254, 243, 230, 196, 177, 153, 140, 133, 130, 129],
 ]
 
-# Smallest magnitude of each DCT category (RFC 6386, section 13.2)
+# Smallest magnitude of each DCT category (VP8 Data Format and Decoding Guide, section 13.2)
 DCT_CAT_BASE = [5, 7, 11, 19, 35, 67]
 
-# Band of each coefficient position, with position 16 as a guard (RFC 6386, section 13.3)
+# Band of each coefficient position, with position 16 as a guard (VP8 Data Format and Decoding Guide, section 13.3)
 COEF_BANDS = [0, 1, 2, 3, 6, 4, 5, 6, 6, 6, 6, 6, 6, 6, 6, 7, 0]
 
-# Zigzag scan, decode position to raster position (RFC 6386, section 13.3)
+# Zigzag scan, decode position to raster position (VP8 Data Format and Decoding Guide, section 13.3)
 ZIGZAG = [0, 1, 4, 8, 5, 2, 3, 6, 9, 12, 13, 10, 7, 11, 14, 15]
 
-# Default coefficient probabilities [type][band][ctx][node] (RFC 6386, section 13.5)
+# Default coefficient probabilities [type][band][ctx][node] (VP8 Data Format and Decoding Guide, section 13.5)
 # Rows are listed band by band, three contexts per band.
 _COEF_DEFAULT_ROWS = [
     # type 0
@@ -169,7 +169,7 @@ _COEF_DEFAULT_ROWS = [
     ],
 ]
 
-# Coefficient update probabilities [type][band][ctx][node] (RFC 6386, section 13.4)
+# Coefficient update probabilities [type][band][ctx][node] (VP8 Data Format and Decoding Guide, section 13.4)
 # Each row gives the nodes that differ from 255 as {node: probability}.
 _COEF_UPDATE_SPARSE = [
     # type 0
@@ -236,21 +236,21 @@ def _expand_update(sparse_rows):
 COEF_DEFAULT = [_nest(rows) for rows in _COEF_DEFAULT_ROWS]
 COEF_UPDATE_PROB = [_nest(_expand_update(rows)) for rows in _COEF_UPDATE_SPARSE]
 
-# Macroblock modes (RFC 6386, sections 11.2 and 16.2)
+# Macroblock modes (VP8 Data Format and Decoding Guide, sections 11.2 and 16.2)
 DC_PRED = 0
 V_PRED = 1
 H_PRED = 2
 TM_PRED = 3
 B_PRED = 4
 
-# Inter modes, numbered as in the MB header record (RFC 6386, section 16.3)
+# Inter modes, numbered as in the MB header record (VP8 Data Format and Decoding Guide, section 16.3)
 MV_NEAREST = 0
 MV_NEAR = 1
 MV_ZERO = 2
 MV_NEW = 3
 MV_SPLIT = 4
 
-# Subblock intra modes (RFC 6386, section 11.2)
+# Subblock intra modes (VP8 Data Format and Decoding Guide, section 11.2)
 B_DC_PRED = 0
 B_TM_PRED = 1
 B_VE_PRED = 2
@@ -262,7 +262,7 @@ B_VL_PRED = 7
 B_HD_PRED = 8
 B_HU_PRED = 9
 
-# Subblock mode implied by a whole-block luma mode, for B_PRED contexts (RFC 6386, section 11.3)
+# Subblock mode implied by a whole-block luma mode, for B_PRED contexts (VP8 Data Format and Decoding Guide, section 11.3)
 IMPLIED_BMODE = {
     DC_PRED: B_DC_PRED,
     V_PRED: B_VE_PRED,
@@ -270,7 +270,7 @@ IMPLIED_BMODE = {
     TM_PRED: B_TM_PRED,
 }
 
-# Mode trees (RFC 6386, sections 11.2 and 16.2)
+# Mode trees (VP8 Data Format and Decoding Guide, sections 11.2 and 16.2)
 YMODE_TREE = [-DC_PRED, 2, 4, 6, -V_PRED, -H_PRED, -TM_PRED, -B_PRED]
 KF_YMODE_TREE = [-B_PRED, 2, 4, 6, -DC_PRED, -V_PRED, -H_PRED, -TM_PRED]
 UV_MODE_TREE = [-DC_PRED, 2, -V_PRED, 4, -H_PRED, -TM_PRED]
@@ -286,18 +286,18 @@ BMODE_TREE = [
     -B_HD_PRED, -B_HU_PRED,
 ]
 
-# Key-frame mode probabilities (RFC 6386, section 11.2)
+# Key-frame mode probabilities (VP8 Data Format and Decoding Guide, section 11.2)
 KF_YMODE_PROB = [145, 156, 163, 128]
 KF_UV_MODE_PROB = [142, 114, 183]
 
-# Inter-frame mode probabilities, defaults (RFC 6386, section 16.2)
+# Inter-frame mode probabilities, defaults (VP8 Data Format and Decoding Guide, section 16.2)
 YMODE_PROB = [112, 86, 140, 37]
 UV_MODE_PROB = [162, 101, 204]
 
-# Inter-frame subblock mode probabilities, fixed (RFC 6386, sections 11.4 and 16.2)
+# Inter-frame subblock mode probabilities, fixed (VP8 Data Format and Decoding Guide, sections 11.4 and 16.2)
 BMODE_PROB = [120, 90, 79, 133, 87, 85, 80, 111, 151]
 
-# Key-frame subblock mode probabilities [above][left][node] (RFC 6386, section 11.5)
+# Key-frame subblock mode probabilities [above][left][node] (VP8 Data Format and Decoding Guide, section 11.5)
 KF_BMODE_PROB = [
     [
         [231, 120, 48, 89, 115, 113, 120, 152, 112],
@@ -421,13 +421,13 @@ KF_BMODE_PROB = [
     ],
 ]
 
-# Segment id tree (RFC 6386, section 9.3)
+# Segment id tree (VP8 Data Format and Decoding Guide, section 9.3)
 SEGMENT_ID_TREE = [2, 4, -0, -1, -2, -3]
 
-# Inter mode tree, leaves in MB record numbering (RFC 6386, section 16.3)
+# Inter mode tree, leaves in MB record numbering (VP8 Data Format and Decoding Guide, section 16.3)
 MV_REF_TREE = [-MV_ZERO, 2, -MV_NEAREST, 4, -MV_NEAR, 6, -MV_NEW, -MV_SPLIT]
 
-# Inter mode probabilities by near-mv counts [count][node] (RFC 6386, section 16.3)
+# Inter mode probabilities by near-mv counts [count][node] (VP8 Data Format and Decoding Guide, section 16.3)
 MODE_CONTEXTS = [
     [7, 1, 1, 143],
     [14, 18, 14, 107],
@@ -437,17 +437,17 @@ MODE_CONTEXTS = [
     [234, 188, 128, 28],
 ]
 
-# Split types, numbered as in the MB header record (RFC 6386, section 17.1)
+# Split types, numbered as in the MB header record (VP8 Data Format and Decoding Guide, section 17.1)
 SPLIT_16X8 = 0
 SPLIT_8X16 = 1
 SPLIT_QUARTERS = 2
 SPLIT_4X4 = 3
 
-# Split type tree and probabilities (RFC 6386, section 17.1)
+# Split type tree and probabilities (VP8 Data Format and Decoding Guide, section 17.1)
 MBSPLIT_TREE = [-SPLIT_4X4, 2, -SPLIT_QUARTERS, 4, -SPLIT_16X8, -SPLIT_8X16]
 MBSPLIT_PROB = [110, 111, 150]
 
-# Partition of each subblock for every split type (RFC 6386, section 17.1)
+# Partition of each subblock for every split type (VP8 Data Format and Decoding Guide, section 17.1)
 MBSPLIT_MAP = [
     [0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1],
     [0, 0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1],
@@ -456,14 +456,14 @@ MBSPLIT_MAP = [
 ]
 MBSPLIT_COUNT = [2, 2, 4, 16]
 
-# Subblock mv references (RFC 6386, section 17.1)
+# Subblock mv references (VP8 Data Format and Decoding Guide, section 17.1)
 SUB_LEFT = 0
 SUB_ABOVE = 1
 SUB_ZERO = 2
 SUB_NEW = 3
 SUB_MV_REF_TREE = [-SUB_LEFT, 2, -SUB_ABOVE, 4, -SUB_ZERO, -SUB_NEW]
 
-# Subblock mv reference probabilities [context][node] (RFC 6386, section 17.1)
+# Subblock mv reference probabilities [context][node] (VP8 Data Format and Decoding Guide, section 17.1)
 # Contexts: 0 normal, 1 left zero, 2 above zero, 3 left equals above, 4 both zero.
 SUB_MV_REF_PROB = [
     [147, 136, 18],
@@ -473,7 +473,7 @@ SUB_MV_REF_PROB = [
     [208, 1, 1],
 ]
 
-# Motion vector probability layout (RFC 6386, section 17.2)
+# Motion vector probability layout (VP8 Data Format and Decoding Guide, section 17.2)
 MVP_IS_SHORT = 0
 MVP_SIGN = 1
 MVP_SHORT = 2
@@ -482,13 +482,13 @@ MVP_COUNT = 19
 MV_LONG_BITS = 10
 SMALL_MV_TREE = [2, 8, 4, 6, -0, -1, -2, -3, 10, 12, -4, -5, -6, -7]
 
-# Default motion vector probabilities, component 0 row, 1 column (RFC 6386, section 17.2)
+# Default motion vector probabilities, component 0 row, 1 column (VP8 Data Format and Decoding Guide, section 17.2)
 MV_DEFAULT_PROB = [
     [162, 128, 225, 146, 172, 147, 214, 39, 156, 128, 129, 132, 75, 145, 178, 206, 239, 254, 254],
     [164, 128, 204, 170, 119, 235, 140, 230, 228, 128, 130, 130, 74, 148, 180, 203, 236, 254, 254],
 ]
 
-# Motion vector update probabilities (RFC 6386, section 17.2)
+# Motion vector update probabilities (VP8 Data Format and Decoding Guide, section 17.2)
 MV_UPDATE_PROB = [
     [237, 246, 253, 253, 254, 254, 254, 254, 254, 254, 254, 254, 254, 254, 250, 250, 252, 254, 254],
     [231, 243, 245, 253, 254, 254, 254, 254, 254, 254, 254, 254, 254, 254, 251, 251, 254, 254, 254],

@@ -34,7 +34,7 @@ def u16(value):
 
 
 def quarter_pel(component):
-    # Vectors are held doubled, as the prediction and clamping of RFC 6386
+    # Vectors are held doubled, as the prediction and clamping of the VP8 Data Format and Decoding Guide
     # section 18.1 use them; records carry the quarter-pel value of section 17.1.
     if component & 1:
         raise DecodeError("odd luma vector component")

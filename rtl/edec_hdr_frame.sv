@@ -171,7 +171,7 @@ module edec_hdr_frame
   assign mv_slot = mv_comp ? 6'd19 + 6'(mv_index) : 6'(mv_index);
   assign mv_default_col = mv_default_prob(1'b1);
 
-  // lay out fields by step (RFC 6386, section 19.2)
+  // lay out fields by step (VP8 Data Format and Decoding Guide, section 19.2)
   always_comb begin
     field_on = 1'b1;
     field_bits = 4'd1;

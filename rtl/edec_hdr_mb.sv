@@ -226,7 +226,7 @@ module edec_hdr_mb
     return result;
   endfunction
 
-  // map split partitions (RFC 6386, section 17.1)
+  // map split partitions (VP8 Data Format and Decoding Guide, section 17.1)
   function automatic logic [3:0] partition_of(input logic [1:0] split_kind, input logic [3:0] index);
     logic [3:0] result;
     case (split_kind)

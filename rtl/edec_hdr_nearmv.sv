@@ -25,7 +25,7 @@ module edec_hdr_nearmv
   output logic [29:0] candidate
 );
 
-  // Vectors are kept halved, as {row, col} of 15 bits each: RFC 6386 reads
+  // Vectors are kept halved, as {row, col} of 15 bits each: the VP8 Data Format and Decoding Guide reads
   // every delta doubled and clamps to multiples of 128, so no vector is odd.
 
   localparam logic [1:0] SRC_NONE = 2'd0;

@@ -35,7 +35,7 @@ module edec_hdr_tree (
   logic [4:0]  entry;
 
   // Tree entries as {leaf, value}: a leaf carries the decoded value, an
-  // inner entry the pair index of the next node (RFC 6386, section 8.1).
+  // inner entry the pair index of the next node (VP8 Data Format and Decoding Guide, section 8.1).
   function automatic logic [4:0] tree_entry(input logic [3:0] id, input logic [4:0] index);
     logic [4:0] result;
     result = 5'h10;

@@ -3,7 +3,7 @@
 
 package edec_tables_pkg;
 
-  // Default coefficient probabilities, RFC 6386 section 13.5
+  // Default coefficient probabilities, VP8 Data Format and Decoding Guide, section 13.5
   // entry = type*24 + band*3 + ctx, probability p in [8p+7:8p]
   function automatic logic [87:0] coef_default(input logic [6:0] entry);
     case (entry)
@@ -107,7 +107,7 @@ package edec_tables_pkg;
     endcase
   endfunction
 
-  // Coefficient update probabilities, RFC 6386 section 13.4
+  // Coefficient update probabilities, VP8 Data Format and Decoding Guide, section 13.4
   function automatic logic [87:0] coef_update_prob(input logic [6:0] entry);
     case (entry)
       7'd0: coef_update_prob = 88'hffffffffffffffffffffff;
@@ -210,7 +210,7 @@ package edec_tables_pkg;
     endcase
   endfunction
 
-  // Key-frame subblock mode probabilities by {above, left}, RFC 6386 section 11.5
+  // Key-frame subblock mode probabilities by {above, left}, VP8 Data Format and Decoding Guide, section 11.5
   function automatic logic [71:0] kf_bmode_prob(input logic [3:0] above, input logic [3:0] left);
     case ({above, left})
       8'd0: kf_bmode_prob = 72'h7098787173593078e7;
@@ -317,7 +317,7 @@ package edec_tables_pkg;
     endcase
   endfunction
 
-  // Motion vector probabilities, comp 0 row and 1 column, RFC 6386 section 17.2
+  // Motion vector probabilities, comp 0 row and 1 column, VP8 Data Format and Decoding Guide, section 17.2
   function automatic logic [151:0] mv_default_prob(input logic comp);
     case (comp)
       1'd0: mv_default_prob = 152'hfefeefceb2914b8481809c27d693ac92e180a2;
@@ -333,7 +333,7 @@ package edec_tables_pkg;
     endcase
   endfunction
 
-  // Inter mode probabilities by near-mv counts, RFC 6386 section 16.3
+  // Inter mode probabilities by near-mv counts, VP8 Data Format and Decoding Guide, section 16.3
   function automatic logic [31:0] mode_context(input logic [2:0] idx);
     case (idx)
       3'd0: mode_context = 32'h8f010107;
@@ -346,7 +346,7 @@ package edec_tables_pkg;
     endcase
   endfunction
 
-  // Subblock mv reference probabilities, RFC 6386 section 17.1
+  // Subblock mv reference probabilities, VP8 Data Format and Decoding Guide, section 17.1
   // ctx 0 normal, 1 left zero, 2 above zero, 3 left equals above, 4 both zero
   function automatic logic [23:0] sub_mv_ref_prob(input logic [2:0] ctx);
     case (ctx)
@@ -359,7 +359,7 @@ package edec_tables_pkg;
     endcase
   endfunction
 
-  // Mode probabilities, RFC 6386 sections 11.2, 16.2 and 17.1
+  // Mode probabilities, VP8 Data Format and Decoding Guide, sections 11.2, 16.2 and 17.1
   localparam logic [31:0] KF_YMODE_PROB = 32'h80a39c91;
   localparam logic [23:0] KF_UV_MODE_PROB = 24'hb7728e;
   localparam logic [31:0] YMODE_PROB_DEFAULT = 32'h258c5670;
@@ -367,13 +367,13 @@ package edec_tables_pkg;
   localparam logic [71:0] BMODE_PROB = 72'h976f505557854f5a78;
   localparam logic [23:0] MBSPLIT_PROB = 24'h966f6e;
 
-  // Band of coefficient index i in [3i+2:3i], index 16 included, RFC 6386 section 13.3
+  // Band of coefficient index i in [3i+2:3i], index 16 included, VP8 Data Format and Decoding Guide, section 13.3
   localparam logic [50:0] COEF_BANDS = 51'h0fb6db6d66688;
 
-  // Zigzag scan, raster position of decode index i in [4i+3:4i], RFC 6386 section 13.3
+  // Zigzag scan, raster position of decode index i in [4i+3:4i], VP8 Data Format and Decoding Guide, section 13.3
   localparam logic [63:0] ZIGZAG = 64'hfeb7adc963258410;
 
-  // Extra-bit probabilities, first bit read (most significant) in [7:0], RFC 6386 section 13.2
+  // Extra-bit probabilities, first bit read (most significant) in [7:0], VP8 Data Format and Decoding Guide, section 13.2
   localparam logic [7:0] PCAT1 = 8'h9f;
   localparam logic [15:0] PCAT2 = 16'h91a5;
   localparam logic [23:0] PCAT3 = 24'h8c94ad;
@@ -381,7 +381,7 @@ package edec_tables_pkg;
   localparam logic [39:0] PCAT5 = 40'h82868d9db4;
   localparam logic [87:0] PCAT6 = 88'h8182858c99b1c4e6f3fefe;
 
-  // Extra-bit counts and base values of cat1..cat6 in [8k+7:8k], RFC 6386 section 13.2
+  // Extra-bit counts and base values of cat1..cat6 in [8k+7:8k], VP8 Data Format and Decoding Guide, section 13.2
   localparam logic [47:0] DCT_CAT_BITS = 48'h0b0504030201;
   localparam logic [47:0] DCT_CAT_BASE = 48'h4323130b0705;
 

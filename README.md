@@ -33,7 +33,8 @@ Open, and not part of the sign-off verdict:
 - The three RC corners are the kit's one nominal extraction scaled by 1.12 and 0.88, and the SRAMs are black boxes in
   LVS; both are sign-off's own notes.
 
-**RTL freeze**: the RTL is frozen at commit 41cfc79. The scan netlist of that RTL at 50% starting utilization gives a die
+**RTL freeze**: the RTL is frozen at commit 41cfc79. Later commits reworded only its comments (citations by title), and
+synthesis gives the same netlist byte for byte. The scan netlist of that RTL at 50% starting utilization gives a die
 of 4,233.60 x 1,058.40 um (4.481 mm2), which the specification's limits now hold as a goal.
 
 | target | specification | `edec` (full5, ee64c3e) | `edec_rev2` (full5, ee64c3e) |
