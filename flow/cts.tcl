@@ -425,16 +425,7 @@ check_placement
 # report the tree's timing by corner
 estimate_parasitics -placement
 file mkdir $flow_dir/reports
-set summary [open $flow_dir/reports/6_cts_slack.txt w]
-foreach corner [dict keys $timing_corners] {
-  foreach delay {max min} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
-    set slack [expr {$path eq "" ? "nan" : [sta::time_sta_ui [$path slack]]}]
-    puts [format "timing: worst %s slack at the %s corner %.3f ns" [expr {$delay eq "max" ? "setup" : "hold"}] $corner $slack]
-    puts $summary "$corner $delay [format %.3f $slack]"
-  }
-}
-close $summary
+report_corner_slack $flow_dir/reports/6_cts_slack.txt
 report_checks -path_delay max -group_path_count 10 -corner slow -digits 3 > $flow_dir/reports/6_cts_setup.txt
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > $flow_dir/reports/6_cts_hold.txt
 

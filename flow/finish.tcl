@@ -24,21 +24,12 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $rc_file
 file mkdir $flow_dir/reports
-set summary [open $flow_dir/reports/final_slack.txt w]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/final.spef
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $flow_dir/final.spef
 }
-foreach corner [dict keys $timing_corners] {
-  foreach delay {max min} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
-    set slack [expr {$path eq "" ? "nan" : [sta::time_sta_ui [$path slack]]}]
-    puts [format "timing: worst %s slack at the %s corner %.3f ns" [expr {$delay eq "max" ? "setup" : "hold"}] $corner $slack]
-    puts $summary "$corner $delay [format %.3f $slack]"
-  }
-}
-close $summary
+report_corner_slack $flow_dir/reports/final_slack.txt
 report_tns
 report_checks -path_delay max -group_path_count 10 -corner slow -digits 3 > $flow_dir/reports/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > $flow_dir/reports/final_hold.txt

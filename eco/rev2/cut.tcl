@@ -190,16 +190,7 @@ check_placement
 # report timing by corner on the placement
 estimate_parasitics -placement
 file mkdir $flow_dir/reports
-set summary [open $flow_dir/reports/6_eco_slack.txt w]
-foreach corner [dict keys $timing_corners] {
-  foreach delay {max min} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
-    set slack [expr {$path eq "" ? "nan" : [sta::time_sta_ui [$path slack]]}]
-    puts [format "timing: worst %s slack at the %s corner %.3f ns" [expr {$delay eq "max" ? "setup" : "hold"}] $corner $slack]
-    puts $summary "$corner $delay [format %.3f $slack]"
-  }
-}
-close $summary
+report_corner_slack $flow_dir/reports/6_eco_slack.txt
 
 # save the stage
 write_db $flow_dir/6_eco.odb
