@@ -17,5 +17,8 @@ EQUIVALENCE = tools/eqcheck.sh
 # four-state simulation of the reset check
 FOUR_STATE_SIM = poppy sim --threads 2 --build-threads 2 -nospecify --top four_state_tb -f
 
+# four-state simulation of the sign-off bench
+BENCH_FOUR_STATE_SIM = poppy sim --threads 2 --build-threads 2 -nospecify --top edec_tb -f
+
 # trial global route after detailed placement
 export ROUTABILITY_HOOK = tools/routability.tcl
