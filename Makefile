@@ -205,6 +205,21 @@ four-state-demo: $(SYNTH_DIR)/edec.v
 	! FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.py --no-rtl --netlist $(CHECK_DIR)/four_state/tied_reset.v > $(CHECK_DIR)/four_state/demo.log 2>&1
 	grep "status_error unknown" $(CHECK_DIR)/four_state/demo.log
 
+# sign-off bench in four states, where an index out of range reads unknown
+.PHONY: bench-four-state bench-four-state-demo
+BENCH_FOUR_STATE_DIR := $(CHECK_DIR)/bench_four_state
+
+bench-four-state:
+	BENCH_FOUR_STATE_SIM="$(BENCH_FOUR_STATE_SIM)" scripts/bench_four_state.py --build $(BENCH_FOUR_STATE_DIR)
+
+# The two-state bench passes this mutant, because its simulator wraps the out-of-range select.
+bench-four-state-demo:
+	@mkdir -p $(BENCH_FOUR_STATE_DIR)
+	! BENCH_FOUR_STATE_SIM="$(BENCH_FOUR_STATE_SIM)" scripts/bench_four_state.py --build $(BENCH_FOUR_STATE_DIR) \
+	  --test tokens --patch tests/cases/mutants/token_select.patch > $(BENCH_FOUR_STATE_DIR)/demo.log 2>&1
+	grep -E "^FAIL +tokens .*bench check failed: " $(BENCH_FOUR_STATE_DIR)/demo.log
+	@echo "bench-four-state-demo: the bench failed on the mutated token select, as it must"
+
 scan-shift: $(SCAN_NETLIST)
 	scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains.tsv
 
