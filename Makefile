@@ -210,7 +210,7 @@ four-state-demo: $(SYNTH_DIR)/edec.v
 BENCH_FOUR_STATE_DIR := $(CHECK_DIR)/bench_four_state
 
 bench-four-state:
-	BENCH_FOUR_STATE_SIM="$(BENCH_FOUR_STATE_SIM)" scripts/bench_four_state.py --build $(BENCH_FOUR_STATE_DIR)
+	BENCH_FOUR_STATE_SIM="$(BENCH_FOUR_STATE_SIM)" scripts/bench_four_state.py --build $(BENCH_FOUR_STATE_DIR) --test all
 
 # The two-state bench passes this mutant, because its simulator wraps the out-of-range select.
 bench-four-state-demo:

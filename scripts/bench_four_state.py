@@ -44,6 +44,8 @@ def bench_plusargs(design, tests):
         if found:
             entries[found.group(1)] = entry
     runs = []
+    if tests == ["all"]:
+        tests = list(entries)
     for test in tests:
         if test not in entries:
             say(f"design.json has no bench entry with +test={test}")
@@ -165,7 +167,7 @@ def judge(code, lines, seconds):
 def main():
     parser = argparse.ArgumentParser(description="runs of the sign-off bench in the four-state simulator")
     parser.add_argument("--test", action="append", default=[],
-                        help=f"bench entry of design.json by its +test= (repeatable, default {' '.join(DEFAULT_TESTS)})")
+                        help=f"bench entry of design.json by its +test=, or all (repeatable, default {' '.join(DEFAULT_TESTS)})")
     parser.add_argument("--patch", help="patch applied to a copy of the RTL, which is then simulated instead")
     parser.add_argument("--build", default="build/checks/bench_four_state", help="folder for lists, logs and the copy")
     parser.add_argument("--timeout", type=float, default=300.0, help="seconds allowed for each run")

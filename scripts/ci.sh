@@ -33,6 +33,9 @@ step model python3 model/check.py
 # sign-off of the function: lock, design, bench
 step signoff_function signoff run signoff/edec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# the same bench in four states
+step bench_four_state make bench-four-state
+
 # flow through global placement, with its checks, equivalence and early sign-off
 step flow make ci-flow
 
