@@ -595,10 +595,15 @@ aborted:
 2. Each output then sends exactly one ``ABORTED`` record, with ``hdr_last`` or
    ``m_axis_tlast``. This holds even when the header output had already sent
    the frame's last record.
-3. No other record of the frame follows, and the coefficient records that the
-   engines had not yet passed on are dropped.
+3. No other record of the frame follows. The coefficient records that the
+   engines had not yet passed on are dropped, and none of them reaches
+   ``m_axis`` while the frame is aborted.
 4. ``status_frames`` counts the frame when both ``ABORTED`` records have been
    accepted, in either order, and ``status_busy`` then falls.
+
+The next record on ``m_axis`` after ``ABORTED`` belongs to the next frame. It is
+the first record of that frame's macroblock (0, 0), or that frame's own
+``ABORTED`` when it is aborted before its first record.
 
 Reconstruction and the prefetch must discard the aborted frame. A reset that
 arrives after the close request lets the frame finish normally with
