@@ -79,6 +79,14 @@ def case_list():
 
     # two rows per partition, so every engine saves and restores both partition slots
     cases["slots8"] = dict(seed=1012, frames=key_then_inter(6, 16, 3) + key_then_inter(6, 12, 3))
+
+    # The leading engine crosses column 32 while the engines behind it read columns 16 to 31, and a new
+    # segment map makes the flags of rows r and r - 4 differ, so an early flag write shows in the records.
+    ahead = dict(tokens_per_mb=20, skip_ratio=0.3, segmentation=True, update_map=True, update_segment_data=True)
+    cases["ahead"] = dict(seed=1013, frames=[
+        FrameKnobs(key=True, width=40, height=10, log2_parts=2, **ahead),
+        FrameKnobs(key=False, width=40, height=10, log2_parts=2, **ahead),
+    ])
     return cases
 
 
