@@ -79,7 +79,7 @@
       "+test=refresh0 +case=refresh0 +seed=2",
       "+test=segmap +case=segmap +seed=3",
       "+test=parts +case=parts1,parts2,parts8,slots8 +seed=4",
-      "+test=sizes +case=narrow,wide +seed=5",
+      "+test=sizes +case=narrow,wide,ahead +seed=5",
       "+test=modes +case=modes +seed=6",
       "+test=tokens +case=tokens +seed=7",
       "+test=backpressure +case=multi,modes +seed=8",
