@@ -192,6 +192,39 @@ mutants:
 ci:
 	bash scripts/ci.sh
 
+# Formal checks of surviving mutants, each on the smallest module set that decides it: proofs of
+# those that change no output, with the proofs of their neighbours' guarantees, and the
+# counterexamples of those that do change one, each printed step by step.
+.PHONY: formal-mutants formal-mutants-demo
+MUTANT_DIR := tb/formal/mutants
+MUTANT_BUILD := $(abspath $(BUILD))/formal/mutants
+MUTANT_JOBS := engine_done frame_start token_one tree_waiting frame_bool fifo_clear coef_waiting merge_take
+MUTANT_COMMON := $(MUTANT_DIR)/miter.tcl $(MUTANT_DIR)/cells.v $(MUTANT_DIR)/trace.py $(RTL_FILES)
+TRACE_coef_waiting := rst_n gold.u_coef.start gold.u_coef.state gold.u_coef.waiting gate.u_coef.waiting \
+  gold.u_coef.go gate.u_coef.go gold.bool_done gate.bool_done
+TRACE_merge_take := rst_n abort rec_valid gold.take gate.take gold.last_grant gate.last_grant \
+  gold.m_axis_tvalid gold.m_axis_tready
+
+formal-mutants: $(MUTANT_JOBS:%=$(MUTANT_BUILD)/%/status)
+	@grep -H . $^
+	@echo "formal-mutants: every proof and counterexample ended as expected"
+
+$(MUTANT_BUILD)/%/status: $(MUTANT_DIR)/%.sby $(MUTANT_DIR)/%.tcl $(MUTANT_DIR)/%.sv $(MUTANT_COMMON)
+	@mkdir -p $(MUTANT_BUILD)
+	cd $(MUTANT_DIR) && sby -f -d $(MUTANT_BUILD)/$* $*.sby | grep -v '] Copy '
+	if [ -f $(MUTANT_BUILD)/$*/engine_0/trace.vcd ]; then \
+	  $(MUTANT_DIR)/trace.py $(MUTANT_BUILD)/$*/engine_0/trace.vcd $(TRACE_$*) | tee $(MUTANT_BUILD)/$*/trace.txt; fi
+
+# Show the done proof failing once the start assumption is dropped.
+formal-mutants-demo: $(MUTANT_DIR)/engine_done.sby $(MUTANT_DIR)/engine_done.tcl $(MUTANT_DIR)/engine_done.sv $(MUTANT_COMMON)
+	@mkdir -p $(MUTANT_BUILD)
+	cd $(MUTANT_DIR) && ! sby -f -d $(MUTANT_BUILD)/engine_done_unguarded engine_done.sby unguarded \
+	  > $(MUTANT_BUILD)/engine_done_unguarded.log 2>&1
+	grep '^FAIL' $(MUTANT_BUILD)/engine_done_unguarded/status
+	grep 'failed assertion' $(MUTANT_BUILD)/engine_done_unguarded.log
+	$(MUTANT_DIR)/trace.py $(MUTANT_BUILD)/engine_done_unguarded/engine_0/trace.vcd rst_n abort start gold.state gold.active
+	@echo "formal-mutants-demo: the done proof failed without the start assumption, as it must"
+
 # own checks that sign-off does not make: four-state reset, scan shift, clock report
 .PHONY: four-state four-state-demo scan-shift scan-shift-demo clock-report clock-report-demo
 CHECK_DIR := $(BUILD)/checks
