@@ -24,3 +24,7 @@ mutants2d,2026-12-24,b7beee8,mutants,,,,,,,draw of seed 2 with bench and coverag
 full4,2026-12-24,16213d6,whole sign-off of both revisions,0.517,0.000,0.045,0 in both passes,0,1105840,edec SIGNOFF PASS with 29 checks; edec_rev2 killed for want of memory after 26 checks passed; own checks pass on both
 full5,2026-12-24,ee64c3e,whole sign-off (edec),0.333,0.000,0.083,0 in both passes,0,1110674,SIGNOFF PASS with 29 checks and the outline goal; figures recorded; own checks pass at 1cc7f67 (clock report on extracted parasitics); release passes
 full5_rev2,2026-12-24,ee64c3e,whole sign-off (edec_rev2),0.375,0.000,0.099,0 in both passes,0,1114281,SIGNOFF PASS with 30 checks (frozen logic and pins; cut die goal); run again alone after a kill for want of memory; pin comparison 0 moved on N S W
+mutants3a,2026-12-24,e85aae4,mutants,,,,,,,default draw with bench and coverage on the new bench (abort order check and case ahead): all 27 of 30 and control 19 of 20 (pass); survivors 2 3 14 and control 100
+mutants3b,2026-12-24,d9d60cd,mutants,,,,,,,draw of seed 2 with lock design bench and coverage: all 26 of 30 and control 19 of 20 (pass); survivors 8 16 21 29 and control 100
+full6,2026-12-24,d9d60cd,whole sign-off (edec),0.333,0.000,0.083,0 in both passes,0,1110674,SIGNOFF PASS with 29 checks; final DEF byte-identical to full5; mutants all 27 of 30 and control 19 of 20; own checks pass
+full6_rev2,2026-12-24,d9d60cd,whole sign-off (edec_rev2),0.375,0.000,0.099,0 in both passes,0,1114281,SIGNOFF PASS with 30 checks beside full6; final DEF byte-identical to full5_rev2; pin comparison 0 moved on N S W
