@@ -36,6 +36,9 @@ step signoff_function signoff run signoff/edec.toml --only lock,design,bench,cov
 # the same bench in four states
 step bench_four_state make bench-four-state
 
+# formal checks of the surviving mutants
+step formal_mutants make -j4 formal-mutants
+
 # flow through global placement, with its checks, equivalence and early sign-off
 step flow make ci-flow
 
