@@ -21,15 +21,20 @@ ee64c3e) ended in `SIGNOFF PASS` for `edec` (29 checks passed) and, run again al
 killed for want of memory, for `edec_rev2` (30 checks passed, the frozen logic and pins among them). The project's own
 checks passed on both layouts once the clock report read the layouts' extracted parasitics (commit 1cc7f67, which
 changes no file that the layouts are built from). `signoff run --release` then passed on both configurations. The
-pin comparison shows 0 moved pins on the north, south and west edges and 0 moved SRAMs. Each run is recorded in
-`runs/` (`runs/full5.rst` for these).
+pin comparison shows 0 moved pins on the north, south and west edges and 0 moved SRAMs. Run `full6` repeated
+`make signoff` on a clean clone of commit d9d60cd, with the bench of run mutants3: both revisions passed again, with
+final layouts byte-identical to full5's, and so did the own checks and the pin comparison. Each run is recorded in
+`runs/` (`runs/full5.rst` and `runs/full6.rst` for these).
 
 Open, and not part of the sign-off verdict:
 
-- Mutant survivors rest on a reading of the RTL, not on a proof or a killing test: three of the default draw (the
-  merge's take during an abort, an index that the simulator wraps, and the ring-full compare, for which the bench only
-  shows over every run that the block never flags a write into a full ring) and four of the draw with `--seed 2`
-  (`tb/README.rst`, `runs/mutants2.rst`). Both draws pass their bars.
+- Mutant survivors (`tb/README.rst`, `runs/mutants3.rst`). Both draws pass their bars (default 27 of 30 and 19 of 20,
+  `--seed 2` 26 of 30 and 19 of 20). Of the survivors, one is killed only by the bench in four states (an index that
+  the sign-off's simulator wraps), three are proved by formal checks to change no output, the ring-full compare has no
+  proof (the unbounded proof did not finish, and only the bench's overflow check over every run stands in), the merge's
+  take during an abort changes only `m_axis_tdata` while `m_axis_tvalid` is low, which the interface leaves undefined,
+  and three change only timing (the direct handoff from engine 3 to engine 0, the staging arbiter's order and the
+  update pass starting one cycle late).
 - The three RC corners are the kit's one nominal extraction scaled by 1.12 and 0.88, and the SRAMs are black boxes in
   LVS; both are sign-off's own notes.
 
@@ -75,7 +80,8 @@ the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and table checks, sign-off of lock, design, bench, coverage and mutants, then the flow through placement with its floorplan check, equivalence and early sign-off |
+| `make ci` | the test command: model and table checks, sign-off of lock, design, bench, coverage and mutants, the bench in four states, the formal checks of the surviving mutants, then the flow through placement with its floorplan check, equivalence and early sign-off |
+| `make bench-four-state`, `formal-mutants` | the bench in four states, and the formal checks of surviving mutants (`tb/formal/`) |
 | `make bench` | the twelve testbench runs under sign-off |
 | `make model-check` | regenerates tables and cases and compares them with the committed ones, and checks the model |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `stitch`, `cts`, `route-global`, `route-detail`, `finish`, `gds` | the first revision's stages, each restarting from its inputs (`flow/README.rst`) |
@@ -93,7 +99,7 @@ to 33 GB of memory here.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench, and formal checks of surviving mutants in `tb/formal/` |
 | `model/` | the Python reference model, VP8 tables and stream generator |
 | `tests/cases/` | generated test streams and expected records |
 | `constraints/` | SDC by mode |
