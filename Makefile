@@ -225,6 +225,49 @@ formal-mutants-demo: $(MUTANT_DIR)/engine_done.sby $(MUTANT_DIR)/engine_done.tcl
 	$(MUTANT_DIR)/trace.py $(MUTANT_BUILD)/engine_done_unguarded/engine_0/trace.vcd rst_n abort start gold.state gold.active
 	@echo "formal-mutants-demo: the done proof failed without the start assumption, as it must"
 
+# Proof that no staging ring is written while full, for any stream input, reset and clock timing, with
+# a cover that shows the ring filling to its last beat. The proof names one ring (RING, 2 by default).
+.PHONY: formal-ring formal-ring-all formal-ring-demo
+RING_DIR := tb/formal/ring_full
+RING_BUILD := $(abspath $(BUILD))/formal/ring_full
+RING ?= 2
+RING_UNITS := edec_hdr_dec edec_row_engine edec_flag_queue edec_handoff edec_coef_merge edec_frame_ctrl edec_sram_2p_512x32
+RING_COMMON := $(wildcard $(RING_DIR)/*.sv $(RING_DIR)/*.v $(RING_DIR)/*.tcl $(RING_DIR)/*.sby) $(RTL_FILES) \
+  $(RING_BUILD)/ring_full_units.sv
+RING_TRACE := rst_n fab_rst_n s_axis_tvalid s_axis_tdest s_axis_tlast dma_req credit fill ring_free
+
+$(RING_BUILD)/ring_full_units.sv: $(RING_DIR)/unit_ports.py $(RING_UNITS:%=rtl/%.sv)
+	@mkdir -p $(RING_BUILD)
+	$(RING_DIR)/unit_ports.py $@ $(RING_UNITS:%=rtl/%.sv)
+
+formal-ring: $(RING_BUILD)/ring$(RING)_prove/status $(RING_BUILD)/ring$(RING)_cover/status
+	@grep -H . $^
+	@for status in $^; do grep -q '^PASS' $$status || { echo "formal-ring: $$status is not PASS"; exit 1; }; done
+	@echo "formal-ring: ring $(RING) is never written while full, and it fills to its last beat"
+
+formal-ring-all: $(foreach ring,0 1 2 3 4 5 6 7 8,$(RING_BUILD)/ring$(ring)_prove/status $(RING_BUILD)/ring$(ring)_cover/status)
+	@grep -H . $^
+	@for status in $^; do grep -q '^PASS' $$status || { echo "formal-ring-all: $$status is not PASS"; exit 1; }; done
+	@echo "formal-ring-all: no ring is ever written while full, and each one fills to its last beat"
+
+$(RING_BUILD)/ring%_prove/status: $(RING_COMMON)
+	cd $(RING_DIR) && RING=$* sby -f -d $(RING_BUILD)/ring$*_prove ring_full.sby prove | grep -v '] Copy '
+
+$(RING_BUILD)/ring%_cover/status: $(RING_COMMON)
+	cd $(RING_DIR) && RING=$* sby -f -d $(RING_BUILD)/ring$*_cover ring_full.sby cover | grep -v '] Copy '
+
+# Show the proof failing on a copy whose rings start with 57 credits, and print the overflow.
+formal-ring-demo: $(RING_COMMON)
+	@mkdir -p $(RING_BUILD)/broken_rtl
+	sed 's/FULL_CREDIT = 6.(RING_BEATS);/FULL_CREDIT = 6'"'"'(RING_BEATS + 1);/' rtl/edec_stream_credit.sv \
+	  > $(RING_BUILD)/broken_rtl/edec_stream_credit.sv
+	! cmp -s rtl/edec_stream_credit.sv $(RING_BUILD)/broken_rtl/edec_stream_credit.sv
+	cd $(RING_DIR) && ! sby -f -d $(RING_BUILD)/broken ring_full.sby broken > $(RING_BUILD)/broken.log 2>&1
+	grep '^FAIL' $(RING_BUILD)/broken/status
+	grep 'failed assertion' $(RING_BUILD)/broken.log
+	$(RING_DIR)/ring_trace.py $(RING_BUILD)/broken/engine_0/trace.vcd $(RING_TRACE)
+	@echo "formal-ring-demo: the ring proof failed on the copy with 57 credits, as it must"
+
 # own checks that sign-off does not make: four-state reset, scan shift, clock report
 .PHONY: four-state four-state-demo scan-shift scan-shift-demo clock-report clock-report-demo
 CHECK_DIR := $(BUILD)/checks

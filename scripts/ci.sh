@@ -36,8 +36,8 @@ step signoff_function signoff run signoff/edec.toml --only lock,design,bench,cov
 # the same bench in four states
 step bench_four_state make bench-four-state
 
-# formal checks of the surviving mutants
-step formal_mutants make -j4 formal-mutants
+# formal checks of the surviving mutants, and the ring-full proof beside them
+step formal make -j4 formal-mutants formal-ring
 
 # flow through global placement, with its checks, equivalence and early sign-off
 step flow make ci-flow
