@@ -39,6 +39,6 @@ yosys select -assert-none t:\$dff t:\$dffe t:\$adff t:\$adffe t:\$aldff t:\$aldf
 
 yosys opt_clean
 
-# The proof runs on a solver that is not trusted with wide sums, so stop if the model has any.
+# The cover runs on a solver that is not trusted with wide sums, so stop if the model has any.
 yosys select -assert-none t:\$add t:\$sub t:\$alu t:\$macc t:\$mul %u %u %u %u r:Y_WIDTH>16 %i
 yosys stat
