@@ -11,7 +11,9 @@ Every fix is now part of the specification and the interface specification.
 Bench runs are named as in the specification (Scan and test). The two
 assertions are in the RTL, the 6-cycle handoff bound in ``edec_handoff`` and the
 ring overflow check in ``edec_stage_ctrl``, so any bench run that breaks them
-fails.
+fails. The proof ``ring_full`` (``tb/formal/ring_full``) shows that the overflow
+check can never fire, for any stream input and any timing of the clocks and
+resets.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +40,8 @@ fails.
      - high
      - Credits are counted on ``fab_clk`` and freed beats come back as
        Gray-coded counts.
-     - ``dma``, ring overflow assertion
-     - passes, bench at 41cfc79
+     - ``dma``, ring overflow assertion, proof ``ring_full``
+     - passes, bench at 41cfc79; proved in run ring1
    * - 3
      - A key frame with ``refresh_entropy_probs`` = 0 writes defaults and
        updates to bank 1 only, so the next frame merges its updates with a
@@ -130,8 +132,8 @@ fails.
        ring.
      - high
      - The first beat takes 16 credits and ``tlast`` returns the unused ones.
-     - ``dma``, ring overflow assertion
-     - passes, bench at 41cfc79
+     - ``dma``, ring overflow assertion, proof ``ring_full``
+     - passes, bench at 41cfc79; proved in run ring1
    * - 14
      - After a reset in the middle of a configuration packet, its later beats
        cannot be told from a beat 0, so a wrong configuration is taken.

@@ -75,6 +75,8 @@ open at frame 55 after 30 minutes, and the induction runs ended undecided, so no
 no proof was committed. The bench's ``status_error`` check, which fails every run on a ring overflow
 and never fired on the unmutated block, is what stands in.
 
+(Run record ring1, later, gives the proof that followed.)
+
 Results
 -------
 

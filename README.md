@@ -30,10 +30,10 @@ Open, and not part of the sign-off verdict:
 
 - Mutant survivors (`tb/README.rst`, `runs/mutants3.rst`). Both draws pass their bars (default 27 of 30 and 19 of 20,
   `--seed 2` 26 of 30 and 19 of 20). Of the survivors, one is killed only by the bench in four states (an index that
-  the sign-off's simulator wraps), three are proved by formal checks to change no output, the ring-full compare has no
-  proof (the unbounded proof did not finish, and only the bench's overflow check over every run stands in), the merge's
-  take during an abort changes only `m_axis_tdata` while `m_axis_tvalid` is low, which the interface leaves undefined,
-  and three change only timing (the direct handoff from engine 3 to engine 0, the staging arbiter's order and the
+  the sign-off's simulator wraps), four are proved by formal checks to change no output (the ring-full compare among
+  them, under the ring controller's own assumption that no empty ring is freed, run ring1), the merge's take during an
+  abort changes only `m_axis_tdata` while `m_axis_tvalid` is low, which the interface leaves undefined, and three
+  change only timing (the direct handoff from engine 3 to engine 0, the staging arbiter's order and the
   update pass starting one cycle late).
 - The three RC corners are the kit's one nominal extraction scaled by 1.12 and 0.88, and the SRAMs are black boxes in
   LVS; both are sign-off's own notes.
@@ -80,8 +80,9 @@ the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and table checks, sign-off of lock, design, bench, coverage and mutants, the bench in four states, the formal checks of the surviving mutants, then the flow through placement with its floorplan check, equivalence and early sign-off |
+| `make ci` | the test command: model and table checks, sign-off of lock, design, bench, coverage and mutants, the bench in four states, the formal checks of the surviving mutants and the ring-full proof, then the flow through placement with its floorplan check, equivalence and early sign-off |
 | `make bench-four-state`, `formal-mutants` | the bench in four states, and the formal checks of surviving mutants (`tb/formal/`) |
+| `make formal-ring`, `formal-ring-all` | the proof that a staging ring is never written while full, for ring 2 or for all nine (`tb/formal/ring_full/`) |
 | `make bench` | the twelve testbench runs under sign-off |
 | `make model-check` | regenerates tables and cases and compares them with the committed ones, and checks the model |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `stitch`, `cts`, `route-global`, `route-detail`, `finish`, `gds` | the first revision's stages, each restarting from its inputs (`flow/README.rst`) |
@@ -99,7 +100,7 @@ to 33 GB of memory here.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking testbench, and formal checks of surviving mutants in `tb/formal/` |
+| `tb/` | the self-checking testbench, and formal checks of surviving mutants and the ring-full proof in `tb/formal/` |
 | `model/` | the Python reference model, VP8 tables and stream generator |
 | `tests/cases/` | generated test streams and expected records |
 | `constraints/` | SDC by mode |
