@@ -47,7 +47,8 @@ after 33 minutes. Both were stopped. Synthesizing the model to gates before the 
 runs on ``smtbmc --syn z3`` (commit d3317cf), which also keeps it off Yices, and the cover on
 ``smtbmc --syn yices``.
 The landing checks of 5bf34ef (before the change) passed with the ring-2 proof inside, 7 steps,
-17 min 21 s, of which 690 s were the formal step.
+17 min 21 s, of which 690 s were the formal step. Those of commit 8b0e6dc, on gates, took 9 min 22 s,
+of which 209 s were the formal step.
 
 Results
 -------
