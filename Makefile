@@ -18,7 +18,10 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/lefs.tcl
 
 export SYNTH_DIR FLOW_DIR RTL_FILES
-export SYNTH_SDC := constraints/edec_func.sdc
+export SYNTH_SDC := constraints/edec_synth.sdc
+
+# the fewest register bits that share an enable and get a clock gate
+export CLOCK_GATE_MIN_BITS := 2
 
 include tools/tools.mk
 
