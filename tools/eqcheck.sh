@@ -33,8 +33,8 @@ body = re.sub(r"\boutput(\s*\[7:0\]\s*)scan_out\s*;", r"wire\1scan_out;", body, 
 open(sys.argv[2], "w").write(head + ");" + body)
 PY
 
-# job: several clocks, scan held off, hints from synthesis
-cp -r "$SYNTH_DIR/stages" "$work/in/stages"
+# job: several clocks, scan held off, clock gates as enables, hints from synthesis
+cp -r "$SYNTH_DIR/hints" "$work/in/hints"
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -49,7 +49,8 @@ coarse_cells: true
 clock: ['clk', 'fab_clk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+clock_gates: as_enables
+hints: ['in/hints']
 threads: 2
 budget_wall_s: 1800
 report_json: 'report.json'

@@ -36,8 +36,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Gate the clock of every register bank that shares an enable; the flow connects each gate's
+# test enable to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_MIN_BITS)
+
 # build
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
