@@ -146,14 +146,14 @@ branch $centre_net $centre_x $length 0 ""
 set tap_count [expr {1 << $clock_tap_levels}]
 set width [expr {$length / double($tap_count)}]
 
-# Clock gates and channel buffers hang ahead of the taps, on a buffer of their own beside each
-# tap, fed from the trunk one stage before the tap. A gate's own delay and its tree, whose
-# registers spread over the whole engine, take about one trunk stage longer than a tap's tree.
-# The channels, which come out early from here, are padded once the trees are built.
-set early {}
-proc early_net {index} {
-  global early block band_y dbu
-  if {![dict exists $early $index]} {
+# Clock gates and channel buffers hang ahead of the taps, on buffers of their own beside each
+# tap, fed from the trunk one stage before the tap. A gate's own delay and its tree below take
+# about one trunk stage longer than a tap's tree. The channels and the wide gates, whose registers
+# spread over a whole engine, hang straight on clk_early_*. The many narrow gates get a tree of
+# their own below clk_gates_*. The branches that come out early are padded once the trees are built.
+proc lead_net {prefix index offset} {
+  global lead block band_y dbu
+  if {![dict exists $lead $prefix$index]} {
     set tap [$block findInst clk_tap_$index]
     set box [$tap getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -163,9 +163,16 @@ proc early_net {index} {
         set feed [[[$iterm getInst] findITerm A] getNet]
       }
     }
-    dict set early $index [trunk_buffer clk_early_$index $x [expr {$band_y + 10.0}] $feed]
+    dict set lead $prefix$index [trunk_buffer $prefix$index $x [expr {$band_y + $offset}] $feed]
   }
-  return [dict get $early $index]
+  return [dict get $lead $prefix$index]
+}
+set lead {}
+proc early_net {index} {
+  lead_net clk_early_ $index 10.0
+}
+proc gates_net {index} {
+  lead_net clk_gates_ $index -10.0
 }
 
 # Give each fenced u_prob_lo channel a clock buffer inside it. A tree shared with the band would
@@ -184,6 +191,7 @@ foreach region [$block getRegions] {
 
 # Hang each sink on its channel's buffer, ahead of its tap if it is a gate, else on its tap.
 set loads [lrepeat $tap_count 0]
+set gates_ahead [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set box [$inst getBBox]
@@ -194,22 +202,29 @@ foreach iterm $sinks {
     $iterm connect [dict get $channels [$region getName]]
     continue
   }
-  if {[$inst findITerm GCLK] ne "NULL"} {
-    $iterm connect [early_net $index]
-    puts "clock tree: [$inst getName] hangs ahead of clk_tap_$index"
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL"} {
+    if {[$gated getNet] ne "NULL" && [[$gated getNet] getITermCount] > $clock_fanout + 1} {
+      $iterm connect [early_net $index]
+    } else {
+      $iterm connect [gates_net $index]
+    }
+    dict incr gates_ahead $index
     continue
   }
   $iterm connect [dict get $taps $index]
   lset loads $index [expr {[lindex $loads $index] + 1}]
 }
 for {set index 0} {$index < $tap_count} {incr index} {
-  puts [format "clock tree: clk_tap_%d serves %d sinks" $index [lindex $loads $index]]
+  set ahead [expr {[dict exists $gates_ahead $index] ? [dict get $gates_ahead $index] : 0}]
+  puts [format "clock tree: clk_tap_%d serves %d sinks, and %d clock gates hang ahead of it" $index \
+    [lindex $loads $index] $ahead]
 }
 
 # legalize the trunk before the tree is built below it
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|arm|tap|early|channel)_} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|arm|tap|early|gates|channel)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -221,6 +236,11 @@ for {set index 0} {$index < $tap_count} {incr index} {
 }
 foreach net [dict values $channels] {
   lappend tree_nets [$net getName]
+}
+dict for {name net} $lead {
+  if {[string match clk_gates_* $name]} {
+    lappend tree_nets [$net getName]
+  }
 }
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
@@ -313,10 +333,10 @@ proc pad_branch {net} {
   [$inst findITerm X] connect $output
 }
 
-# Pad every branch that is earlier than the latest tap tree as built. The tree builder sizes each
-# tree on its own and gives some taps one level more than others, and a channel's short tree
-# ends early. Latencies are the late ones at the slow corner,
-# on estimated wires, and the target stays fixed, so that a pad's overshoot is not chased.
+# Pad every branch that is earlier than the latest tap tree as built, or than the median narrow
+# gate if that is later. The tree builder sizes each tree on its own and gives some taps one level
+# more than others, and a channel's short tree ends early. Latencies are the late ones at the slow
+# corner, on estimated wires, and the target stays fixed, so that a pad's overshoot is not chased.
 set roots {}
 for {set index 0} {$index < $tap_count} {incr index} {
   dict set roots tap_$index [dict get $taps $index]
@@ -324,10 +344,15 @@ for {set index 0} {$index < $tap_count} {incr index} {
 dict for {name net} $channels {
   dict set roots $name $net
 }
+set wide {}
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
     dict set roots [$inst getName] [$gated getNet]
+    if {[[[$inst findITerm CLK] getNet] getName] in [lmap {name net} $lead {expr {[string match clk_early_* $name] ?
+      [$net getName] : [continue]}}]} {
+      dict set wide [$inst getName] 1
+    }
   }
 }
 set pads 0
@@ -340,7 +365,13 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   }
   if {$round == 1} {
-    set target [tcl::mathfunc::max {*}[lmap {name mean} $means {expr {[string match tap_* $name] ? $mean : 0.0}}]]
+    set tap_means [lmap {name mean} $means {expr {[string match tap_* $name] ? $mean : [continue]}}]
+    set gate_means [lsort -real [lmap {name mean} $means {expr {[dict exists $wide $name] ||
+      [string match tap_* $name] || [dict exists $channels $name] ? [continue] : $mean}}]]
+    set target [tcl::mathfunc::max {*}$tap_means]
+    if {[llength $gate_means]} {
+      set target [expr {max($target, [lindex $gate_means [expr {[llength $gate_means] / 2}]])}]
+    }
   }
   set padded {}
   dict for {name mean} $means {
@@ -350,8 +381,20 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     }
   }
   if {$round == 1 || ![llength $padded]} {
+    set narrow {}
     dict for {name mean} $means {
-      puts [format "clock tree: round %d, %s mean %.3f ns" $round $name $mean]
+      if {[string match tap_* $name] || [dict exists $channels $name] || [dict exists $wide $name]} {
+        puts [format "clock tree: round %d, %s mean %.3f ns" $round $name $mean]
+      } else {
+        lappend narrow $mean
+      }
+    }
+    if {[llength $narrow]} {
+      set narrow [lsort -real $narrow]
+      set count [llength $narrow]
+      puts [format "clock tree: round %d, %d narrow gates, means %.3f, %.3f, %.3f and %.3f ns at 0, 10, 50 and 90%%, \
+up to %.3f ns" $round $count [lindex $narrow 0] [lindex $narrow [expr {$count / 10}]] \
+        [lindex $narrow [expr {$count / 2}]] [lindex $narrow [expr {$count * 9 / 10}]] [lindex $narrow end]]
     }
   }
   set low [tcl::mathfunc::min {*}[dict values $means]]
@@ -367,7 +410,7 @@ puts "clock tree: $pads pad buffers"
 
 # Keep the trunk's buffers and wires as designed; the taps' nets belong to the trees below.
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|arm|tap|early|channel|pad)_} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|arm|tap|early|gates|channel|pad)_} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -40,8 +40,10 @@ set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 
-# Round the core to whole rows and sites, then set the die around it exactly 4:1.
-set rows [expr {int(round(($height - 2.0 * $margin_y) / $row_height))}]
+# Round the core to whole rows and sites, then set the die around it exactly 4:1. The outline is
+# frozen, so the rows come from the settings, and the netlist's own figure is only reported.
+set derived_rows [expr {int(round(($height - 2.0 * $margin_y) / $row_height))}]
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {$aspect * $die_height}]
@@ -49,6 +51,8 @@ set sites [expr {int(floor(($die_width - 2.0 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um (%d rows of %d sites)" \
   $die_width $die_height $core_width $core_height $rows $sites]
+puts [format "floorplan: the netlist at %.0f%% would need %d rows; the frozen %d give %.1f%% starting utilization" \
+  [expr {100.0 * $utilization}] $derived_rows $rows [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # The second revision cuts the die at 95% of the first one's length; the core keeps its margin.
 set full_width $die_width

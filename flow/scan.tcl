@@ -39,6 +39,20 @@ foreach inst $flops {
   [$inst findITerm SCD] connect [dict get $connections Q]
   incr swapped
 }
+# Open every clock gate while scan_en is high, so that shift reaches the flops behind it.
+# Synthesis ties the test enable of the gates that it infers low.
+set opened 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SCE]
+  if {[$inst findITerm GCLK] eq "NULL" || $test_enable eq "NULL" || [$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "scan: $opened clock gates get their test enable from scan_en"
+
 # every flop must now be a scan flop
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

@@ -32,8 +32,10 @@ set layout_threads 8
 set east_cut [expr {[info exists ::env(EAST_CUT)] ? $::env(EAST_CUT) : 0.0}]
 set east_strip 0.05
 
-# floorplan
+# Floorplan. The outline is frozen at the 274 rows that the scan netlist of the RTL frozen for the
+# first release needed at 50% starting utilization (a die of 4,233.60 x 1,058.40 um).
 set utilization 0.50
+set core_rows 274
 set aspect 4.0
 set die_margin_x 10.08
 set die_margin_y 11.34
