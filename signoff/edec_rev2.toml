@@ -19,3 +19,17 @@ reason = "the east edge moves 211.68 um west with the cut, and its pins move wit
 [[goal]]
 figure = "die_area_um2"
 max = 4256801
+
+# Release 1.1 recovers power by clock gating: at most 44.7 mW at the workload, 30% below release 1.0's
+# 63.8 mW, with no more cell area and no more synthesized cells than release 1.0 had.
+[[goal]]
+figure = "power_mw"
+max = 44.7
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1110674
+
+[[goal]]
+figure = "synth_cells"
+max = 50880
