@@ -317,6 +317,30 @@ clock-report-demo: $(FLOW_DIR)/5_dplace.odb
 	! scripts/clock_report.sh -out $(CHECK_DIR)/clock/demo $(FLOW_DIR)/5_dplace.def > $(CHECK_DIR)/clock/demo.log 2>&1
 	grep "no clock tree found on clk" $(CHECK_DIR)/clock/demo.log
 
+# Power by unit and class from sign-off's power table of each revision, with its final netlist.
+.PHONY: power-breakdown power-breakdown-rev2 power-breakdown-demo
+POWER_LIBERTY := /opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+    RM_IHPSG13_1P_256x48_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+POWER_BREAKDOWN = scripts/power_breakdown.py $(POWER_LIBERTY:%=--liberty %)
+
+power-breakdown:
+	@mkdir -p $(CHECK_DIR)/power
+	$(POWER_BREAKDOWN) --instances $(BUILD)/signoff/edec/power/instances.tsv --netlist $(FLOW_DIR)/final.v \
+	  --json $(CHECK_DIR)/power/edec.json | tee $(CHECK_DIR)/power/edec.txt
+
+power-breakdown-rev2:
+	@mkdir -p $(CHECK_DIR)/power
+	$(POWER_BREAKDOWN) --instances $(BUILD)/signoff/edec_rev2/power/instances.tsv --netlist $(REV2_DIR)/final.v \
+	  --json $(CHECK_DIR)/power/edec_rev2.json | tee $(CHECK_DIR)/power/edec_rev2.txt
+
+# A power table that lacks its last rows must stop the breakdown.
+power-breakdown-demo:
+	@mkdir -p $(CHECK_DIR)/power
+	head -n -10 $(BUILD)/signoff/edec/power/instances.tsv > $(CHECK_DIR)/power/short.tsv
+	! $(POWER_BREAKDOWN) --instances $(CHECK_DIR)/power/short.tsv --netlist $(FLOW_DIR)/final.v > $(CHECK_DIR)/power/demo.log 2>&1
+	grep "have no power row" $(CHECK_DIR)/power/demo.log
+
 # Whole sign-off of both revisions side by side, then the checks that sign-off does not make.
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 .PHONY: signoff signoff-edec signoff-edec_rev2 own-checks outline outline-rev2 scan-shift-rev2 clock-report-rev2
@@ -331,7 +355,8 @@ signoff-edec signoff-edec_rev2: signoff-%:
 	  status=$$?; tail -40 $(BUILD)/signoff/$*.log; exit $$status
 
 own-checks: gds rev2-gds
-	$(MAKE) -k four-state scan-shift clock-report outline scan-shift-rev2 clock-report-rev2 outline-rev2
+	$(MAKE) -k four-state scan-shift clock-report outline scan-shift-rev2 clock-report-rev2 outline-rev2 \
+	  power-breakdown power-breakdown-rev2
 	$(MAKE) pins pins-rev2
 	$(MAKE) compare-pins
 
