@@ -314,6 +314,26 @@ clock-report-demo: $(FLOW_DIR)/5_dplace.odb
 	! scripts/clock_report.sh -out $(CHECK_DIR)/clock/demo $(FLOW_DIR)/5_dplace.def > $(CHECK_DIR)/clock/demo.log 2>&1
 	grep "no clock tree found on clk" $(CHECK_DIR)/clock/demo.log
 
+# Register census from the workload's activity, for clock gating. CENSUS_RECORD names the register
+# record of synthesis to mark the bits behind clock gates, CENSUS_POWER a sign-off power table by instance.
+.PHONY: census census-demo
+CENSUS_DIR := $(CHECK_DIR)/census
+CENSUS_RECORD ?=
+CENSUS_POWER ?=
+
+census:
+	@mkdir -p $(CENSUS_DIR)
+	scripts/register_census.py --build $(CENSUS_DIR) $(if $(CENSUS_RECORD),--registers $(CENSUS_RECORD)) \
+	  $(if $(CENSUS_POWER),--power $(CENSUS_POWER)) 2>&1 | tee $(CENSUS_DIR).log
+
+# Show the census failing on a workload run whose bench allows one cycle per macroblock.
+census-demo:
+	@mkdir -p $(CENSUS_DIR)/demo
+	! scripts/register_census.py --build $(CENSUS_DIR)/demo \
+	  --bench-args "+test=workload +case=workload +seed=1 +inject=cycles" > $(CENSUS_DIR)/demo.log 2>&1
+	grep "FAIL: the bench run did not end in BENCH PASS" $(CENSUS_DIR)/demo.log
+	@echo "census-demo: the census failed on the failing bench run, as it must"
+
 # Whole sign-off of both revisions side by side, then the checks that sign-off does not make.
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 .PHONY: signoff signoff-edec signoff-edec_rev2 own-checks outline outline-rev2 scan-shift-rev2 clock-report-rev2

@@ -276,7 +276,7 @@ def simulate(design, netlist, signals, plusargs, out_dir, threads):
         if line.startswith(("FIGURE", "SUMMARY", "BENCH", "ERROR")) or "check failed" in line:
             say(f"bench: {line}")
     bench_lines = [line for line in lines if not line.startswith("- ")]
-    if code != 0 or "BENCH PASS" not in bench_lines or bench_lines.count("BENCH PASS") != 1:
+    if code != 0 or not bench_lines or bench_lines[-1] != "BENCH PASS" or bench_lines.count("BENCH PASS") != 1:
         raise CensusError(f"the bench run did not end in BENCH PASS (exit {code}, {seconds:.0f} s)")
     figure = [line.split()[-1] for line in lines if line.startswith("FIGURE cycles_per_mb")]
     if len(figure) != 1:
