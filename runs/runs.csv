@@ -29,3 +29,4 @@ mutants3b,2026-12-24,d9d60cd,mutants,,,,,,,draw of seed 2 with lock design bench
 full6,2026-12-24,d9d60cd,whole sign-off (edec),0.333,0.000,0.083,0 in both passes,0,1110674,SIGNOFF PASS with 29 checks; final DEF byte-identical to full5; mutants all 27 of 30 and control 19 of 20; own checks pass
 full6_rev2,2026-12-24,d9d60cd,whole sign-off (edec_rev2),0.375,0.000,0.099,0 in both passes,0,1114281,SIGNOFF PASS with 30 checks beside full6; final DEF byte-identical to full5_rev2; pin comparison 0 moved on N S W
 ring1,2026-12-24,d3317cf,formal proof,,,,,,,ring-full proof (default 14): all 9 rings never written while full by k-induction on smtbmc --syn z3 (119 to 245 s each) with covers reaching a write at 55 beats; the word-level model left ring 8 open after 37 min on Yices and ring 2 open after 33 min on z3; demo with 57 credits fails at step 91
+census1,2026-12-24,f06f94d,register census (RTL and workload),,,,,,,9809 register bits in 462 groups from 9875 elaborated (66 constant); bench PASS at 337 cycles per MB; enable share 13% bit-weighted; gate 1.831 uW against 4.458 uW clock power per bit (full6 typical) so gating pays from 1 bit below share 0.59; groups of 8 bits or more: 204 gates for an estimated 26 mW
