@@ -175,6 +175,9 @@ proc branch_of {pin} {
       return "port"
     }
     set name [string map {\\ ""} [$driver getName]]
+    if {[regexp {^clk_gates_} $name]} {
+      return "narrow gates via $name"
+    }
     if {[regexp {^clk_(tap|early|channel)_} $name]} {
       return [expr {$gate eq "" ? $name : "$gate via $name"}]
     }
@@ -348,6 +351,63 @@ foreach clock $clock_names {
     $count $port_macros $low $high $mean $clock_mean]
   check [expr {$from_clock <= $bound}] [format "port registers of %s within %.3f ns of the clock's mean: worst %.3f ns" $clock $bound $from_clock]
   check [expr {$from_own <= $bound}] [format "port registers of %s within %.3f ns of their own mean: worst %.3f ns" $clock $bound $from_own]
+}
+
+# Count the clock gates by the unit of the registers below them, and print the worst paths from a
+# register into their enables. Sign-off judges these paths and those from the ports, whose input
+# delays count from the clock's mean arrival there; the report only shows the register paths.
+proc unit_below {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+      }
+      if {$output ne "NULL"} {
+        lappend nets [$output getNet]
+        continue
+      }
+      set name [string map {\\ ""} [$inst getName]]
+      regexp {^(u_engine\[[0-9]\]|[^.]+)\.} $name -> unit
+      return [expr {[info exists unit] ? $unit : "edec"}]
+    }
+  }
+  return "none"
+}
+set gates_by_unit [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] eq "NULL"} continue
+  dict incr gates_by_unit [unit_below $inst]
+}
+set enable_pins {}
+foreach cell [get_cells * -filter "ref_name =~ sg13g2_*lgcp_*"] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_name $pin] eq "GATE"} {
+      lappend enable_pins $pin
+    }
+  }
+}
+say ""
+say "clock gates by unit of the registers below them"
+dict for {unit count} [lsort -stride 2 -index 0 $gates_by_unit] {
+  say [format "  %-16s %5d" $unit $count]
+}
+if {[llength $enable_pins]} {
+  foreach {kind delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -from [all_registers] -to $enable_pins -path_delay $delay \
+      -group_path_count 1] 0]
+    if {$path eq ""} {
+      say "  worst $kind path from a register into a gate enable: none timed"
+      continue
+    }
+    say [format "  worst %s path from a register into a gate enable: %s to %s, slack %.3f ns" $kind \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
 }
 
 say ""
