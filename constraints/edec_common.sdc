@@ -68,13 +68,15 @@ set_output_delay {*}$on_fab -min 0 [get_ports {scan_out[0]}]
 
 # asynchronous resets
 # rst_n is asserted at any time and released through the clk reset synchronizer, so only its wire delay is bounded.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# A reset input has no hold relation to any clock.
-set_false_path -hold -from [get_ports rst_n]
+# The bound names the synchronizer, because in scan shift the pin also reaches every clk flop's reset past it.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_rst_sync_clk.stage*]
+# A reset input has no hold relation to the synchronizer's clock.
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rst_sync_clk.stage*]
 # fab_rst_n is asserted at any time and released through the fab_clk reset synchronizer, so only its wire delay is bounded.
-set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
-# A reset input has no hold relation to any clock.
-set_false_path -hold -from [get_ports fab_rst_n]
+# The bound names the synchronizer, because in scan shift the pin also reaches every fab_clk flop's reset past it.
+set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_cells u_rst_sync_fab.stage*]
+# A reset input has no hold relation to the synchronizer's clock.
+set_false_path -hold -from [get_ports fab_rst_n] -to [get_cells u_rst_sync_fab.stage*]
 
 
 # crossings from fab_clk to clk
@@ -83,9 +85,11 @@ set_max_delay $fab_period -ignore_clock_latency -from [get_clocks fab_clk] -to [
 # The write pointer is resynchronized, so it has no hold relation to clk.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_cells u_stream_in.u_fifo.u_write_sync.stage*]
 # A FIFO word is read only three clk edges after its pointer has crossed, so it is bounded like that pointer.
-set_max_delay $fab_period -ignore_clock_latency -from [get_cells u_stream_in.u_fifo.storage*] -to [get_clocks clk]
+# The bound names the beat registers and the read pointer, whose pop decision reads the word's ring and config flag.
+set fifo_readers [get_cells {u_stream_in.u_clk.ring_wr_* u_stream_in.u_clk.config_* u_stream_in.u_fifo.read_count* u_stream_in.u_fifo.read_gray*}]
+set_max_delay $fab_period -ignore_clock_latency -from [get_cells u_stream_in.u_fifo.storage*] -to $fifo_readers
 # A FIFO word stays unchanged while it is read, so it has no hold relation to clk.
-set_false_path -hold -from [get_cells u_stream_in.u_fifo.storage*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells u_stream_in.u_fifo.storage*] -to $fifo_readers
 # The error toggle is a level that the clk side compares with its last value, so one fab_clk period bounds it.
 set_max_delay $fab_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_cells u_stream_in.u_clk.u_error_sync.stage*]
 # The error toggle is resynchronized, so it has no hold relation to clk.
