@@ -314,6 +314,31 @@ clock-report-demo: $(FLOW_DIR)/5_dplace.odb
 	! scripts/clock_report.sh -out $(CHECK_DIR)/clock/demo $(FLOW_DIR)/5_dplace.def > $(CHECK_DIR)/clock/demo.log 2>&1
 	grep "no clock tree found on clk" $(CHECK_DIR)/clock/demo.log
 
+# endpoints of each timing exception in both modes, on the final layout with its parasitics
+.PHONY: exception-endpoints exception-endpoints-demo
+EXCEPTION_DIR := $(CHECK_DIR)/exceptions
+EXCEPTION_RUN = EXCEPTION_LAYOUT=$(FLOW_DIR)/final.def EXCEPTION_SPEF=$(FLOW_DIR)/final.spef \
+  $(OPENROAD) -threads 1 scripts/exception_endpoints.tcl
+
+exception-endpoints: scripts/exception_endpoints.tcl
+	@mkdir -p $(EXCEPTION_DIR)
+	EXCEPTION_MODE=func EXCEPTION_OUT=$(EXCEPTION_DIR) $(EXCEPTION_RUN) 2>&1 | tee $(EXCEPTION_DIR)/func.log
+	EXCEPTION_MODE=shift EXCEPTION_OUT=$(EXCEPTION_DIR) $(EXCEPTION_RUN) 2>&1 | tee $(EXCEPTION_DIR)/shift.log
+	awk -F'\t' 'FNR == 1 { if (NR == 1) print; next } { print; for (i = 2; i <= NF; i++) sum[i] += $$i } \
+	  END { printf "both"; for (i = 2; i <= NF; i++) printf "\t%d", sum[i]; printf "\n" }' \
+	  $(EXCEPTION_DIR)/func.summary.tsv $(EXCEPTION_DIR)/shift.summary.tsv > $(EXCEPTION_DIR)/summary.tsv
+	column -t $(EXCEPTION_DIR)/summary.tsv
+
+# A renamed synchronizer leaves its bound with an empty -to, which the timer would take as no -to at all.
+exception-endpoints-demo: scripts/exception_endpoints.tcl
+	@mkdir -p $(EXCEPTION_DIR)/demo
+	sed 's/u_write_sync\.stage/u_wr_sync.stage/' constraints/edec_common.sdc > $(EXCEPTION_DIR)/demo/edec_common.sdc
+	cp constraints/edec_func.sdc $(EXCEPTION_DIR)/demo/
+	! EXCEPTION_MODE=func EXCEPTION_SDC=$(EXCEPTION_DIR)/demo/edec_func.sdc EXCEPTION_OUT=$(EXCEPTION_DIR)/demo \
+	  $(EXCEPTION_RUN) > $(EXCEPTION_DIR)/demo/demo.log 2>&1
+	grep "FAIL .*edec_common.sdc:[0-9]*: set_max_delay -to matches nothing" $(EXCEPTION_DIR)/demo/demo.log
+	@echo "exception-endpoints-demo: the script failed on the renamed synchronizer, as it must"
+
 # Whole sign-off of both revisions side by side, then the checks that sign-off does not make.
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 .PHONY: signoff signoff-edec signoff-edec_rev2 own-checks outline outline-rev2 scan-shift-rev2 clock-report-rev2

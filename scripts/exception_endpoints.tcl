@@ -31,10 +31,9 @@ namespace eval ::exc {
     for {set level [expr {[info frame] - 2}]} {$level > 0} {incr level -1} {
       set frame [info frame $level]
       if {[dict get $frame type] ne "source" || ![dict exists $frame file]} continue
-      set file [file normalize [dict get $frame file]]
-      if {$file eq $here || [string match /opt/signoff/* $file]} continue
-      set root [pwd]/
-      return [string map [list $root {}] $file]:[dict get $frame line]
+      set file [dict get $frame file]
+      if {[file normalize $file] eq $here || [string match /opt/signoff/* $file]} continue
+      return [string map [list [pwd]/ {}] $file]:[dict get $frame line]
     }
     return "?"
   }
@@ -47,6 +46,7 @@ namespace eval ::exc {
     if {$command in $refused} {
       stop "$where: $command changes paths, and no endpoint can be attributed to it"
     }
+    if {$command in $held && $command ne "set_clock_groups"} { filter $command $where $arguments }
     lappend calls [list $command $where $arguments]
     if {$command ni $held} {
       uplevel 1 [linsert $arguments 0 ::exc::real_$command]
