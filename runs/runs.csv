@@ -29,3 +29,4 @@ mutants3b,2026-12-24,d9d60cd,mutants,,,,,,,draw of seed 2 with lock design bench
 full6,2026-12-24,d9d60cd,whole sign-off (edec),0.333,0.000,0.083,0 in both passes,0,1110674,SIGNOFF PASS with 29 checks; final DEF byte-identical to full5; mutants all 27 of 30 and control 19 of 20; own checks pass
 full6_rev2,2026-12-24,d9d60cd,whole sign-off (edec_rev2),0.375,0.000,0.099,0 in both passes,0,1114281,SIGNOFF PASS with 30 checks beside full6; final DEF byte-identical to full5_rev2; pin comparison 0 moved on N S W
 ring1,2026-12-24,d3317cf,formal proof,,,,,,,ring-full proof (default 14): all 9 rings never written while full by k-induction on smtbmc --syn z3 (119 to 245 s each) with covers reaching a write at 55 beats; the word-level model left ring 8 open after 37 min on Yices and ring 2 open after 33 min on z3; demo with 57 credits fails at step 91
+exceptions1,2026-12-24,eaccc98,sign-off timing and crossings (edec),0.333,0.000,0.083,,,,full6 layout with narrowed exceptions: reset bounds and hold cuts end at their synchronizers and the FIFO word bound names its 79 registers; resets timed as inputs in shift; excepted endpoints 5990 to 628 and timed 46152 to 46150; timing and crossings pass
