@@ -111,7 +111,12 @@ put in front of every cell name. Never declare ``clk`` and ``fab_clk`` as
 asynchronous clock groups there, because that removes the bound on these
 crossings. Treat ``rst_n`` and ``fab_rst_n`` in the same way: a
 ``set_max_delay`` of one period of their own clock from the SoC's reset
-source, and no hold check. The block synchronizes their release itself.
+source to the block's reset synchronizer (``u_rst_sync_clk.stage*`` and
+``u_rst_sync_fab.stage*``), and no hold check there. The block synchronizes
+their release itself. In scan shift ``test_mode`` passes each reset past its
+synchronizer to every flop of its domain, so there the hand-off SDC times both
+resets as inputs of their own clock, with recovery and removal checks at every
+flop.
 
 Reset sequence
 ==============
