@@ -129,6 +129,11 @@ The two timed endpoints fewer are the bypass multiplexer inputs, which ended the
 ``rst_n``, now against a ``clk`` edge with 10 ns of input budget instead of the 40 ns bound. The
 worst removal is that of a freed-beat flop from ``fab_rst_n`` (+0.977 ns slow, +0.365 ns fast).
 
+The early check of the landing checks also passes with the new constraints on full6's global
+placement (``signoff run signoff/edec.toml --early build/flow/4_gplace.def``): ``exceptions``,
+``constrained`` and ``sdc`` pass, with 628 excepted of 46,134 timed endpoints. The flow itself was
+not run again.
+
 What was not checked
 --------------------
 
@@ -142,5 +147,7 @@ What was not checked
 * That the FIFO word stays unchanged while it is read, and that the Gray codes change one bit at a
   time, rest on the RTL and the bench, as before. No proof was added, and no multicycle or false
   path inside a clock was added.
+* The hand-off views were not rebuilt, so their SDC files still hold the old reset bounds until
+  ``make views`` runs.
 * In ``shift`` the reset pins now have the budget of every other port of that mode. The scan shift
   simulation holds both resets inactive and does not test a reset edge during shift.
