@@ -438,17 +438,39 @@ def write_report(bits, shares, cycles, gated_record, out_dir, figure, elaborated
     if placed != len(bits) or len(bits) + len(removed) != elaborated_count:
         raise CensusError(f"{placed} bits in groups, {len(bits)} in the census, {len(removed)} removed, "
                           f"{elaborated_count} elaborated")
+    # Bits that the elaboration found constant may still be kept and gated by synthesis; they are
+    # counted apart, and any other gated bit missing from the census stops the run.
+    # Bits of arrays whose words the elaboration flattened keep their word index in the record; they
+    # are matched by variable and unit only.
+    gated_constant = []
+    gated_array = collections.Counter()
     if gated_record is not None:
         matched = sum(row["gated"] for row in rows)
-        if matched != len(gated_record):
-            missing = sorted(set(gated_record) - {entry["label"] for entry in bits})
-            raise CensusError(f"{len(gated_record) - matched} bits behind a clock gate in the record are not in the "
-                              f"census (first {missing[:3]})")
+        missing = sorted(set(gated_record) - {entry["label"] for entry in bits})
+        gated_constant = [name for name in missing if name in set(removed)]
+        bases = collections.Counter(re.sub(r"(\[\d+\])+$", "", entry["label"]) for entry in bits)
+        unknown = []
+        for name in missing:
+            if name in set(removed):
+                continue
+            base = re.sub(r"(\[\d+\])+$", "", name)
+            if bases[base] == 0:
+                unknown.append(name)
+            else:
+                gated_array[unit_of(name)] += 1
+        if unknown or matched + len(gated_constant) + sum(gated_array.values()) != len(gated_record):
+            raise CensusError(f"{len(unknown)} bits behind a clock gate in the record are not in the "
+                              f"census (first {unknown[:3]})")
 
     lines = [f"Register census: {elaborated_count} register bits elaborated, {len(removed)} constant and removed, "
              f"{len(bits)} in {len(rows)} groups",
              f"Workload: {cycles['clk']} clk cycles, {cycles['fab_clk']} fab_clk cycles, {figure} cycles per macroblock",
              ""]
+    if gated_record is not None:
+        lines[-1:-1] = [f"Register record: {len(gated_record)} bits behind a clock gate, {len(gated_constant)} of them "
+                        f"constant in this elaboration and kept by synthesis (not in the groups), "
+                        f"{sum(gated_array.values())} of flattened arrays matched by variable only ("
+                        + ", ".join(f"{unit} {count}" for unit, count in sorted(gated_array.items())) + ")"]
 
     # per unit
     header = f"{'unit':14s} {'bits':>6s} {'no en':>6s} " + " ".join(f"{text:>6s}" for text, _, _ in CLASSES)
