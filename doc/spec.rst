@@ -146,7 +146,8 @@ would have to move between engines. That transfer path does not exist, so you
 must add it and have it reviewed before you set ``ENGINES`` to 3.
 
 SRAMs, clock gates and synchronizers are instantiated only through the wrappers
-``edec_sram_*``, ``edec_clock_gate``, ``edec_sync`` and ``edec_reset_sync``.
+``edec_sram_*``, ``edec_clock_gate``, ``edec_sync`` and ``edec_reset_sync``. Synthesis
+adds the other clock gates (see `Clock gating`_), so they do not appear in the RTL.
 
 ``edec_frame_ctrl`` runs one frame at a time. It takes the pending
 configuration, starts the header decoder, the flag queue and the handoff, waits
@@ -513,11 +514,15 @@ regions at matched delay, and the tree builder takes over below the taps. Plan
 on about 2 ns of insertion delay (estimate).
 
 The clock gates and the ``u_prob_lo`` channels take the clock from the trunk one
-stage ahead of their tap, because their trees are shallower or spread wider
-than a tap's. Once the trees are built, every branch that arrives more than
-0.1 ns before the latest tap tree gets a buffer at its root, until none does.
-The routed layout then has about 3 ns of insertion delay and 0.3 ns of skew
-over all ``clk`` pins (run records timing1 and full5).
+stage ahead of their tap, because a gate adds its own delay and the channel
+trees spread wider than a tap's. The narrow gates that synthesis infers, some
+100 to 300 in each eighth of the length, hang on a buffer of their own beside
+the tap with a tree below it. Once the trees are built, every branch that
+arrives more than 0.1 ns before the latest tap tree, or before the median
+narrow gate where that is later, gets a buffer at its root, in up to four
+rounds. Release 1.0 had about 3 ns of insertion delay and 0.3 ns of skew over
+all ``clk`` pins (run records timing1 and full5). The gated layout of release
+1.1 has about 3 ns of insertion and 0.5 ns of skew (run record gating1).
 
 The reason is the port registers. They stand near x ≈ 100 µm (status), near the
 south pin gap (``m_axis``) and near the east edge (``hdr``). The sign-off holds
@@ -644,14 +649,37 @@ The 747 pins (739 nets) need about 1,500 delay cells, about 24,000 µm². Hold i
 repaired at the slow and fast corners with a margin of 0.1 ns, after placement
 and again after the clock tree.
 
+Clock gating
+============
+
+Almost all of the block's power is clock power in the flops and the tree
+(release 1.0: 44 mW of 63.8 mW in the flops, 17 mW in the tree, at the
+workload). Most registers load in a small share of the cycles (run record
+census1), so synthesis turns the enable of every bank of two or more register
+bits into an ``sg13g2_slgcp_1`` gate. Two bits is the smallest bank whose gate
+needs less area than the enable multiplexers it replaces, and power alone pays
+for a gate on one bit at any enable share below about 0.6. A bank wider than
+the gate can drive is split over several gates, and a register whose enable
+arrives late in the cycle keeps its multiplexer. Release 1.1 has 1,088 inferred
+gates for 5,662 bits, beside the eight gates of the engines' partition slots.
+
+A gate opens on the falling edge before the clock edge it passes, so its enable
+must arrive before the gate's own clock, which is earlier than its registers'
+clock by the gate's delay. Synthesis keeps no gate behind an asynchronous reset
+that it cannot time, so it reads constraints of its own in which the reset and
+test pins are timed as static inputs. The functional and shift modes of layout
+and sign-off are unchanged.
+
 Scan and test
 =============
 
 The block has full scan with eight chains. Chain 0 holds the ``fab_clk`` flops
 and chains 1 to 7 the ``clk`` flops, balanced within 10%. No chain ends on the
 first stage of a synchronizer. Shift runs at 25 MHz on both clocks. The clock
-gates are ``sg13g2_slgcp_1`` inside ``edec_clock_gate``, with ``scan_en`` as
-their test enable, and ``scan_en`` gets a buffer tree of its own. The RTL has
+gates are ``sg13g2_slgcp_1``, inside ``edec_clock_gate`` or inferred by
+synthesis, and every one has ``scan_en`` as its test enable, so shift clocks
+every flop behind a gate. The flow connects the inferred gates' test enable,
+which synthesis ties low, and ``scan_en`` gets a buffer tree of its own. The RTL has
 the scan ports with ``scan_out`` tied low, and the flow stitches the chains. The SRAMs are not tested through
 scan, and their BIST inputs are tied inactive.
 
