@@ -515,12 +515,14 @@ on about 2 ns of insertion delay (estimate).
 
 The clock gates and the ``u_prob_lo`` channels take the clock from the trunk one
 stage ahead of their tap, because a gate adds its own delay and the channel
-trees spread wider than a tap's. The narrow gates that synthesis infers, some
-100 to 300 in each eighth of the length, hang on a buffer of their own beside
-the tap with a tree below it. Once the trees are built, every branch that
-arrives more than 0.1 ns before the latest tap tree, or before the median
-narrow gate where that is later, gets a buffer at its root, in up to four
-rounds. Release 1.0 had about 3 ns of insertion delay and 0.3 ns of skew over
+trees spread wider than a tap's. The narrow gates that synthesis infers hang on a buffer of their own beside
+the tap with a tree below it. Most of them lie in the east half, under the
+header decoder (none to 291 in an eighth of the length). Once the trees are
+built, every branch that arrives more than 0.1 ns before the latest tap tree,
+or before the median narrow gate where that is later, gets a buffer at its
+root, in up to four rounds. Branches that are still early after the fourth
+round, and the late tail of the narrow gates, are left as they are (the clock
+tree log prints every branch of the last round). Release 1.0 had about 3 ns of insertion delay and 0.3 ns of skew over
 all ``clk`` pins (run records timing1 and full5). The gated layout of release
 1.1 has about 3 ns of insertion and 0.5 ns of skew (run record gating1).
 
@@ -655,17 +657,23 @@ Clock gating
 Almost all of the block's power is clock power in the flops and the tree
 (release 1.0: 44 mW of 63.8 mW in the flops, 17 mW in the tree, at the
 workload). Most registers load in a small share of the cycles (run record
-census1), so synthesis turns the enable of every bank of two or more register
-bits into an ``sg13g2_slgcp_1`` gate. Two bits is the smallest bank whose gate
+census1), so synthesis turns the enable of each bank of two or more register
+bits into an ``sg13g2_slgcp_1`` gate where it can time the enable. Two bits is the smallest bank whose gate
 needs less area than the enable multiplexers it replaces, and power alone pays
 for a gate on one bit at any enable share below about 0.6. A bank wider than
 the gate can drive is split over several gates, and a register whose enable
 arrives late in the cycle keeps its multiplexer. Release 1.1 has 1,088 inferred
 gates for 5,662 bits, beside the eight gates of the engines' partition slots.
+Synthesis leaves every ``fab_clk`` register, the stream input's FIFO words and
+configuration, the frame configuration and the staging pointers on their
+multiplexers, although the census shows that they would pay (about 5 mW in
+all).
 
 A gate opens on the falling edge before the clock edge it passes, so its enable
 must arrive before the gate's own clock, which is earlier than its registers'
-clock by the gate's delay. Synthesis keeps no gate behind an asynchronous reset
+clock by the gate's delay (about 0.4 ns). The gates whose enable comes straight
+from ``m_axis_tready`` or ``hdr_ready`` therefore leave those inputs about
+0.4 ns less of the cycle inside the block; the external budgets are unchanged. Synthesis keeps no gate behind an asynchronous reset
 that it cannot time, so it reads constraints of its own in which the reset and
 test pins are timed as static inputs. The functional and shift modes of layout
 and sign-off are unchanged.
