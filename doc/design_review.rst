@@ -6,6 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and kept only faults they could show.
 Findings 1 to 12 come from that review of the plan. Findings 13 to 16 come from
 a second review of the reset and DMA rules, made when those rules were fixed.
+Findings 17 to 20 come from a review of the clock gating of release 1.1 by a
+reviewer who had no part in it, who found no fault of high or medium severity.
 Every fix is now part of the specification and the interface specification.
 
 Bench runs are named as in the specification (Scan and test). The two
@@ -158,6 +160,40 @@ resets.
        the slower clock.
      - ``reset_both``, ``reset_clk``, ``reset_fab``
      - passes, bench at 41cfc79
+   * - 17
+     - The plan said that every bank of two or more bits gets a gate, but the
+       stream FIFO's 552 words, the frame configuration (235 bits), the stream
+       input's configuration (235), the staging pointers and every ``fab_clk``
+       register keep their multiplexers, about 5 mW that the census says would
+       pay.
+     - low
+     - The specification (Clock gating) names the banks that keep their
+       multiplexers. They are left so, since the power goal is met.
+     - census after gating, run gating1
+     - open, listed
+   * - 18
+     - Branch padding ends after its fourth round with branches still early
+       (``clk_tap_7`` 0.12 ns, the earliest narrow gate 0.22 ns) and leaves the
+       narrow gates' late tail (up to 3.66 ns against a target of 3.22 ns), which
+       sets the 0.5 ns skew.
+     - low
+     - The specification (Clocking) states what padding leaves. Sign-off's hold
+       and port-window checks bound the effect.
+     - clock tree log, clock report, sign-off ``slack`` and ``clocks``
+     - open, listed
+   * - 19
+     - The plan put 100 to 300 narrow gates in each eighth of the length; the
+       build hangs none to 291, most in the east half.
+     - low
+     - The specification was corrected.
+     - clock tree log
+     - closed
+   * - 20
+     - The plan cited a run record of the gated clock tree that did not exist.
+     - low
+     - Run record gating1 holds the figures.
+     - ``runs/gating1.rst``
+     - closed
 
 The bench rows pass in all twelve bench runs under the sign-off command, with
 the two assertions in force. The trial global route of run place1 ended without
