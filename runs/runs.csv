@@ -31,3 +31,6 @@ full6_rev2,2026-12-24,d9d60cd,whole sign-off (edec_rev2),0.375,0.000,0.099,0 in 
 ring1,2026-12-24,d3317cf,formal proof,,,,,,,ring-full proof (default 14): all 9 rings never written while full by k-induction on smtbmc --syn z3 (119 to 245 s each) with covers reaching a write at 55 beats; the word-level model left ring 8 open after 37 min on Yices and ring 2 open after 33 min on z3; demo with 57 credits fails at step 91
 census1,2026-12-24,f06f94d,register census (RTL and workload),,,,,,,9809 register bits in 462 groups from 9875 elaborated (66 constant); bench PASS at 337 cycles per MB; enable share 13% bit-weighted; gate 1.831 uW against 4.458 uW clock power per bit (full6 typical) so gating pays from 1 bit below share 0.59; groups of 8 bits or more: 204 gates for an estimated 26 mW
 exceptions1,2026-12-24,eaccc98,sign-off timing and crossings (edec),0.333,0.000,0.083,,,,full6 layout with narrowed exceptions: reset bounds and hold cuts end at their synchronizers and the FIFO word bound names its 79 registers; resets timed as inputs in shift; excepted endpoints 5990 to 628 and timed 46152 to 46150; timing and crossings pass
+gating1a,2026-12-24,e49469c,synthesis,,,,,,,clock gating on the functional constraints: 0 gates for any minimum bank width; every register sits behind the untimed test-mode reset bypass
+gating1b,2026-12-24,15fcb0f,partial sign-off (edec),0.532,0.000,0.090,0 in both passes,0,,synthesis constraints time the reset and test pins: 1128 inferred gates for 5897 bits and 39746 cells; power 36.117 mW (goal 44.7); power slack clocks electrical structure crossings equiv rtl size pass
+gating1c,2026-12-24,5a2a693,partial sign-off (edec),0.489,0.000,0.089,0 in both passes,0,,with the narrowed exceptions: 1088 gates for 5662 bits; power 37.494 mW; timing crossings power equiv rtl structure size pass; excepted endpoints 628
