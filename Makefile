@@ -402,7 +402,7 @@ own-checks: gds rev2-gds
 	$(MAKE) -k four-state scan-shift clock-report outline scan-shift-rev2 clock-report-rev2 outline-rev2 \
 	  power-breakdown power-breakdown-rev2
 	$(MAKE) pins pins-rev2
-	$(MAKE) compare-pins
+	$(MAKE) compare-pins compare-pins-release
 
 # outline, utilization, macros and pins of each final layout
 outline: $(FLOW_DIR)/final.odb scripts/check_floorplan.tcl
@@ -516,6 +516,31 @@ pins-rev2: $(REV2_DIR)/final.odb scripts/write_pins.tcl
 compare-pins: scripts/compare_pins.py
 	@mkdir -p $(PINS_CHECK_DIR)
 	scripts/compare_pins.py $(PINS_FIRST) $(PINS_SECOND) 2>&1 | tee $(PINS_CHECK_DIR)/compare.txt
+
+# Each revision's pins and macros against its pin file of release 1.0 (commit e49469c), line by line.
+.PHONY: compare-pins-release compare-pins-release-demo
+PINS_RELEASE ?= e49469c
+define compare_release
+	git show $(PINS_RELEASE):$(1) > $(PINS_CHECK_DIR)/release/$(notdir $(1))
+	diff $(PINS_CHECK_DIR)/release/$(notdir $(1)) $(2) > $(PINS_CHECK_DIR)/release/$(notdir $(1)).diff \
+	  && echo "compare-pins-release: $(2) equals release 1.0's $(1), every port and macro" \
+	  || { echo "compare-pins-release: $(2) differs from release 1.0's $(1):"; \
+	       head -20 $(PINS_CHECK_DIR)/release/$(notdir $(1)).diff; exit 1; }
+endef
+
+compare-pins-release: $(PINS_FIRST) $(PINS_SECOND)
+	@mkdir -p $(PINS_CHECK_DIR)/release
+	$(call compare_release,pins/edec.pins.csv,$(PINS_FIRST))
+	$(call compare_release,pins/edec_rev2.pins.csv,$(PINS_SECOND))
+
+# Show the release comparison failing on a copy of the first revision's pins with rst_n one track north.
+compare-pins-release-demo: $(PINS_FIRST)
+	@mkdir -p $(PINS_CHECK_DIR)/demo
+	awk -F, 'BEGIN { OFS = "," } $$2 == "rst_n" { $$9 = $$9 + 0.42 } { print }' $(PINS_FIRST) > $(PINS_CHECK_DIR)/demo/release_moved.pins.csv
+	! $(MAKE) --no-print-directory compare-pins-release PINS_FIRST=$(PINS_CHECK_DIR)/demo/release_moved.pins.csv \
+	  > $(PINS_CHECK_DIR)/demo/release.log 2>&1
+	grep -A3 "differs from release 1.0's pins/edec.pins.csv" $(PINS_CHECK_DIR)/demo/release.log | grep rst_n
+	@echo "compare-pins-release-demo: the comparison failed on the moved pin, as it must"
 
 # Show the comparison failing on a copy of the second revision's pins with rst_n one track north
 # and u_handoff one site east.
