@@ -147,6 +147,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set old_x($inst) [$box xMin]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   if {$centre <= $pivot || ([$box yMax] <= $south_top && [$box xMax] <= $south_end)} {
     continue
@@ -159,6 +160,34 @@ foreach inst [$block getInsts] {
   incr compressed
 }
 puts [format "eco: %d cells east of %.2f um pulled in by %.4f, below the band by %.4f" $compressed $compress_from $scale $south_scale]
+
+# Move the registers of each narrow clock gate by the gate's own shift. The two pulls part a bank
+# that straddles the top of the south row, and the gate's weak output then drives a wire of 100 um
+# or more, past the clock slew limit. A register that would land over the south row keeps its pull.
+set rejoined 0
+foreach gate [$block getInsts] {
+  set gated [$gate findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL" || ![info exists old_x($gate)]} {
+    continue
+  }
+  set shift [expr {[[$gate getBBox] xMin] - $old_x($gate)}]
+  foreach iterm [[$gated getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![info exists old_x($inst)] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {$old_x($inst) + $shift}]
+    if {[$box yMax] <= $south_top && $x + [[$inst getMaster] getWidth] / 2 <= $south_end} {
+      continue
+    }
+    if {$x != [$box xMin]} {
+      $inst setLocation $x [$box yMin]
+      incr rejoined
+    }
+  }
+}
+puts "eco: $rejoined registers moved back beside their clock gates"
 
 # legalize, with the channels' members kept in their fences
 detailed_placement
