@@ -34,3 +34,6 @@ exceptions1,2026-12-24,eaccc98,sign-off timing and crossings (edec),0.333,0.000,
 gating1a,2026-12-24,e49469c,synthesis,,,,,,,clock gating on the functional constraints: 0 gates for any minimum bank width; every register sits behind the untimed test-mode reset bypass
 gating1b,2026-12-24,15fcb0f,partial sign-off (edec),0.532,0.000,0.090,0 in both passes,0,,synthesis constraints time the reset and test pins: 1128 inferred gates for 5897 bits and 39746 cells; power 36.117 mW (goal 44.7); power slack clocks electrical structure crossings equiv rtl size pass
 gating1c,2026-12-24,5a2a693,partial sign-off (edec),0.489,0.000,0.089,0 in both passes,0,,with the narrowed exceptions: 1088 gates for 5662 bits; power 37.494 mW; timing crossings power equiv rtl structure size pass; excepted endpoints 628
+full7,2026-12-24,cf8190d,whole sign-off of both revisions (stopped),,,,,,,stopped in the DRC stage to make room for full8 after the exceptions merge; every finished check of both revisions passed
+full8,2026-12-25,24f2c25,whole sign-off (edec),0.489,0.000,0.089,0 in both passes,0,1069797,SIGNOFF PASS with 29 checks and every goal; power 37.494 mW (goal 44.7); own checks pass
+full8_rev2,2026-12-25,24f2c25,whole sign-off (edec_rev2),0.473,0.000,0.085,0 in both passes,0,1073131,FAIL clocks: slew 176.6 ps at typical on 12 pins of one narrow gate whose bank the cut parted; fixed in f39ad06
