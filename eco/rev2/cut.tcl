@@ -161,33 +161,46 @@ foreach inst [$block getInsts] {
 }
 puts [format "eco: %d cells east of %.2f um pulled in by %.4f, below the band by %.4f" $compressed $compress_from $scale $south_scale]
 
-# Move the registers of each narrow clock gate by the gate's own shift. The two pulls part a bank
-# that straddles the top of the south row, and the gate's weak output then drives a wire of 100 um
-# or more, past the clock slew limit. A register that would land over the south row keeps its pull.
+# Keep the bank of each narrow clock gate together. The two pulls part a bank that straddles the
+# top of the south row, and the gate's weak output then drives a wire of 100 um or more, past the
+# clock slew limit. A bank with a register below the band, east of the south row, moves as a whole
+# by the pull below the band at the bank's mean position; any other bank by its gate's own shift.
 set rejoined 0
 foreach gate [$block getInsts] {
   set gated [$gate findITerm GCLK]
   if {$gated eq "NULL" || [$gated getNet] eq "NULL" || ![info exists old_x($gate)]} {
     continue
   }
-  set shift [expr {[[$gate getBBox] xMin] - $old_x($gate)}]
+  set members [list $gate]
+  set low 0
+  set total [expr {$old_x($gate) + [[$gate getMaster] getWidth] / 2.0}]
   foreach iterm [[$gated getNet] getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![info exists old_x($inst)] || [$inst findITerm CLK] eq "NULL"} {
       continue
     }
+    lappend members $inst
+    set total [expr {$total + $old_x($inst) + [[$inst getMaster] getWidth] / 2.0}]
+    if {[[$inst getBBox] yMax] <= $south_top && $old_x($inst) >= $south_end} {
+      set low 1
+    }
+  }
+  set mean [expr {$total / [llength $members]}]
+  if {$low && $mean > $south_end} {
+    set shift [expr {round(($south_end + ($mean - $south_end) * $south_scale) - $mean)}]
+  } else {
+    set shift [expr {[[$gate getBBox] xMin] - $old_x($gate)}]
+  }
+  foreach inst $members {
     set box [$inst getBBox]
     set x [expr {$old_x($inst) + $shift}]
-    if {[$box yMax] <= $south_top && $x + [[$inst getMaster] getWidth] / 2 <= $south_end} {
-      continue
-    }
     if {$x != [$box xMin]} {
       $inst setLocation $x [$box yMin]
       incr rejoined
     }
   }
 }
-puts "eco: $rejoined registers moved back beside their clock gates"
+puts "eco: $rejoined cells moved to keep the clock gates' banks together"
 
 # legalize, with the channels' members kept in their fences
 detailed_placement
