@@ -39,10 +39,11 @@ Steps
    75,000 um2 of cells that lay in the removed strip then stand in the band beside it, and the
    density east of that point rises by a ninth (1 / 0.895) rather than all at once at the new
    edge. Cells below the band east of the south row are pulled towards the row's end instead.
-#. Move the registers of each narrow clock gate by the gate's own shift, unless one would land
-   over the south row. The two pulls otherwise part a bank that straddles the top of the south
-   row, and the gate's small output stage then drives a long wire past the clock slew limit
-   (176.6 ps against 150 ps at the typical corner in run full8).
+#. Keep each narrow clock gate's bank together. A bank with a register below the band, east of
+   the south row, moves as a whole by the pull below the band at its mean position, and any other
+   bank by its gate's own shift. The two pulls otherwise part a bank that straddles the top of
+   the south row, and the gate's small output stage then drives a long wire past the clock slew
+   limit (176.6 ps against 150 ps at the typical corner in run full8).
 #. Legalize, build the supply grid again with the first revision's rules (``flow/grid.tcl``), and
    repair slew, load, setup and hold. Setup repair only sizes and buffers here, so that the logic
    stays the first revision's.
