@@ -27,10 +27,16 @@ The six registers of ``u_hdr_dec.u_frame.index`` share the narrow gate ``clockga
 first revision they stand within 13 um of it. The cut pulls cells in the band towards x = 2,200 um
 and cells below the band, east of the south row, towards the row's end, by different factors. Two of
 the six registers lay below the top of the south row and landed 110 um east of their gate, whose
-small output stage then drove the stretched net at 176.6 ps. The cut now moves each narrow gate's
-registers by the gate's own shift (``eco/rev2/README.rst``), which rejoined 1,781 registers; the
-routed second revision keeps +0.514 ns of setup and +0.110 ns of hold by the flow's estimate.
-Run full9 signs both revisions off with this change.
+small output stage then drove the stretched net at 176.6 ps.
+
+A first fix (commit f39ad06) moved each gate's registers by the gate's own shift, but left alone
+any register that would then land over the south row, so this bank stayed parted: sign-off's clock
+check on the rebuilt second revision read 179.46 ps on 10 pins. The whole run of that commit
+(full9) was stopped at once. The cut now moves a bank that reaches below the band as a whole, by
+the pull below the band at the bank's mean position (``eco/rev2/README.rst``); 1,829 cells moved,
+the six ``index`` registers stand within 11 um of their gate, and ``signoff run
+signoff/edec_rev2.toml --only clocks`` passed with a worst clock slew of 132.6 ps at the typical
+corner. Run full10 signs both revisions off with this change.
 
 Figures
 -------

@@ -37,3 +37,5 @@ gating1c,2026-12-24,5a2a693,partial sign-off (edec),0.489,0.000,0.089,0 in both 
 full7,2026-12-24,cf8190d,whole sign-off of both revisions (stopped),,,,,,,stopped in the DRC stage to make room for full8 after the exceptions merge; every finished check of both revisions passed
 full8,2026-12-25,24f2c25,whole sign-off (edec),0.489,0.000,0.089,0 in both passes,0,1069797,SIGNOFF PASS with 29 checks and every goal; power 37.494 mW (goal 44.7); own checks pass
 full8_rev2,2026-12-25,24f2c25,whole sign-off (edec_rev2),0.473,0.000,0.085,0 in both passes,0,1073131,FAIL clocks: slew 176.6 ps at typical on 12 pins of one narrow gate whose bank the cut parted; fixed in f39ad06
+full9,2026-12-25,f39ad06,whole sign-off of both revisions (stopped),,,,,,,stopped at once: the cut's first bank fix left u_frame.index parted (clock slew 179.46 ps on 10 pins by a partial sign-off of the rebuilt second revision)
+rev2clk,2026-12-25,94afea8,partial sign-off (edec_rev2 clocks),,,,,,,banks that reach below the band move whole in the cut: clocks 16 of 16 pass; worst clock slew 132.6 ps at typical
