@@ -34,7 +34,7 @@ any register that would then land over the south row, so this bank stayed parted
 check on the rebuilt second revision read 179.46 ps on 10 pins. The whole run of that commit
 (full9) was stopped at once. The cut now moves a bank that reaches below the band as a whole, by
 the pull below the band at the bank's mean position (``eco/rev2/README.rst``); 1,829 cells moved,
-the six ``index`` registers stand within 11 um of their gate, and ``signoff run
+the six ``index`` registers stand within 12 um east and 50 um south of their gate, and ``signoff run
 signoff/edec_rev2.toml --only clocks`` passed with a worst clock slew of 132.6 ps at the typical
 corner. Run full10 signs both revisions off with this change.
 
