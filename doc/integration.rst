@@ -63,11 +63,20 @@ Connect them from the SoC's TopMetal2 grid, with vias on every strap.
 
 The specification allows a static IR drop of 3% of the supply on each rail,
 counted from the SoC's supply to the cells, so the block and the SoC share it.
-Sign-off measured 0.07% (0.82 mV at 1.2 V) inside the first revision, from its
-TopMetal1 pins to the cells, with the activity of the sustained workload. The
-block therefore claims 0.5% (6 mV) of each rail, which leaves 2.5% (30 mV) to
-the SoC's grid and package down to the block's pins. The margin over the
-measured drop covers the second revision and workloads with more activity.
+Sign-off measured 0.08% (0.93 mV at 1.2 V) inside the first revision of
+release 1.1, from its TopMetal1 pins to the cells, with the activity of the
+sustained workload (0.07% in release 1.0). The block therefore claims 0.5%
+(6 mV) of each rail, which leaves 2.5% (30 mV) to the SoC's grid and package
+down to the block's pins. The margin over the measured drop covers the second
+revision and workloads with more activity.
+
+The sustained workload draws 37.5 mW at the typical corner (1.2 V, 25 C) in
+release 1.1, against 63.8 mW in release 1.0, because synthesis gates the clock
+of every register bank that it can (the specification, Clock gating). Most of
+what is left is clock power: 19.6 mW in the flops and 15.4 mW in the clock
+tree and gates. Idle power was not measured. These figures rest on the
+kit's typical Liberty and SRAM models, with activity from a simulation without
+cell delays, so glitch power is left out.
 
 Clocks
 ======
@@ -89,8 +98,9 @@ Clocks
 The two clocks need no phase or frequency relation, and you must not rely on
 one. Both must run whenever either reset is asserted. The block's clock trees
 start at its ``clk`` and ``fab_clk`` pins. The mean clock arrival at the
-registers is about 2.9 ns at the slow corner, 1.9 ns at the typical one and
-1.3 ns at the fast one for ``clk``, and 0.7, 0.4 and 0.3 ns for ``fab_clk``.
+registers is about 3.1 ns at the slow corner, 2.0 ns at the typical one and
+1.4 ns at the fast one for ``clk``, and 0.7, 0.4 and 0.3 ns for ``fab_clk``
+(release 1.1; release 1.0 had 2.9, 1.9 and 1.3 ns for ``clk``).
 
 The port budgets outside the block are 4.5 ns each way on the north edge,
 3.3 ns on the south, 4.1 ns on the east, and 50% of the period on the west
