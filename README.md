@@ -89,7 +89,11 @@ the design off.
 | `make rev2` | the second revision by ECO on the first one's routed layout, to `build/rev2/flow/final.gds` |
 | `make views-all` | the hand-off views of both revisions in `build/views/edec` and `build/views/edec_rev2`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC by mode and corner, timing reports and the pin file |
 | `make pins pins-rev2 compare-pins` | the pin files of both revisions in `pins/` and their comparison |
-| `make signoff` | both revisions to GDS, the whole sign-off of each, then the own checks on each layout and the pin comparison |
+| `make compare-pins-release` | each revision's pin file, SRAMs and die against release 1.0's |
+| `make power-breakdown`, `power-breakdown-rev2` | power by unit and class from a whole sign-off's power table |
+| `make census` | the register census of the workload: flops by enable, bank width and enable share (`CENSUS_RECORD=build/synth/registers.tsv` marks the gated bits) |
+| `make exception-endpoints` | the endpoints that each timing exception takes, by mode |
+| `make signoff` | both revisions to GDS, the whole sign-off of each, then the own checks on each layout, the power breakdown and the pin comparisons |
 | `make layout-picture`, `layout-picture-rev2`, `congestion-picture` | the pictures above and `doc/congestion.png` |
 
 Build results go under `build/`, which you can make a link to a larger disk. Two whole sign-offs side by side took up
@@ -103,7 +107,7 @@ to 33 GB of memory here.
 | `tb/` | the self-checking testbench, and formal checks of surviving mutants and the ring-full proof in `tb/formal/` |
 | `model/` | the Python reference model, VP8 tables and stream generator |
 | `tests/cases/` | generated test streams and expected records |
-| `constraints/` | SDC by mode |
+| `constraints/` | SDC by mode, and the constraints that synthesis alone reads |
 | `flow/` | layout stages in Tcl |
 | `eco/rev2/` | the second revision's ECO and its make rules |
 | `pins/` | the pin files of both revisions, generated from their routed layouts |
