@@ -39,3 +39,5 @@ full8,2026-12-25,24f2c25,whole sign-off (edec),0.489,0.000,0.089,0 in both passe
 full8_rev2,2026-12-25,24f2c25,whole sign-off (edec_rev2),0.473,0.000,0.085,0 in both passes,0,1073131,FAIL clocks: slew 176.6 ps at typical on 12 pins of one narrow gate whose bank the cut parted; fixed in f39ad06
 full9,2026-12-25,f39ad06,whole sign-off of both revisions (stopped),,,,,,,stopped at once: the cut's first bank fix left u_frame.index parted (clock slew 179.46 ps on 10 pins by a partial sign-off of the rebuilt second revision)
 rev2clk,2026-12-25,94afea8,partial sign-off (edec_rev2 clocks),,,,,,,banks that reach below the band move whole in the cut: clocks 16 of 16 pass; worst clock slew 132.6 ps at typical
+full10,2026-12-25,94afea8,whole sign-off (edec),0.489,0.000,0.089,0 in both passes,0,1069797,SIGNOFF PASS with 29 checks and every goal (power 37.494 mW); final DEF byte-identical to full8; own checks pass; pins equal release 1.0's
+full10_rev2,2026-12-25,94afea8,whole sign-off (edec_rev2),0.478,0.000,0.094,0 in both passes,0,1072855,SIGNOFF PASS with 30 checks (frozen logic and pins; clock slew 133 ps); power 37.480 mW; pin comparison 0 moved on N S W; pins equal release 1.0's
