@@ -186,7 +186,7 @@ foreach file [list $source_file constraints/edec_common.sdc] {
     if {[regexp {^source } $line] || [regexp {^set on_(clk|fab) } $line]} {
       continue
     }
-    if {[regexp {^set (\w+) (\[get_ports .*\])$} $line -> name query]} {
+    if {[regexp {^set (\w+) (\[get_(ports|cells) .*\])$} $line -> name query]} {
       dict set collections $name $query
       continue
     }
@@ -208,6 +208,10 @@ foreach file [list $source_file constraints/edec_common.sdc] {
       continue
     }
     # Substitute the mode's variables and expressions, and keep the commands and object queries.
+    # A variable that holds a query is written as that query, since its value is a list of handles.
+    dict for {name query} $collections {
+      regsub -all "\\\$${name}\\M" $line $query line
+    }
     while {[regexp -indices {\[expr \{[^\}]*\}\]} $line span]} {
       set value [format %.6g [uplevel #0 [list subst [string range $line {*}$span]]]]
       set line [string replace $line {*}$span $value]
