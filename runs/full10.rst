@@ -121,3 +121,22 @@ gate of the path in release 1.0, so the depth fell by one cell only, and the dat
 figures come from an OpenSTA report of the paths into ``u_bool.split`` on each final DEF with its
 own SPEF and the functional constraints, not from sign-off, and the loop is no longer the block's
 worst path.
+
+Release and hand-off views
+--------------------------
+
+``signoff run signoff/edec.toml --release`` and ``signoff run signoff/edec_rev2.toml --release``
+then ran side by side in the same checkout, with the recorded figures::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS edec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS edec_rev2: 31 passed; not applicable: rebuilt, levels, faults
+
+``make views-all`` failed twice in the same checkout before it passed. OpenROAD crashed (signal 11)
+on reading the stand-alone functional SDC, because the writer had put the value of the FIFO bound's
+register variable, a list of object handles, into it (fixed in 1b5f7ee). The stand-alone shift SDC
+then named ``clk`` before creating it, because the writer emitted the shift file's new reset delays
+ahead of the common lines, and lost 486 port delays (fixed in f365cf2). With the writer of f365cf2
+copied into the checkout, every view check of both revisions passed. The layouts and the sign-off
+read neither file.

@@ -41,3 +41,5 @@ full9,2026-12-25,f39ad06,whole sign-off of both revisions (stopped),,,,,,,stoppe
 rev2clk,2026-12-25,94afea8,partial sign-off (edec_rev2 clocks),,,,,,,banks that reach below the band move whole in the cut: clocks 16 of 16 pass; worst clock slew 132.6 ps at typical
 full10,2026-12-25,94afea8,whole sign-off (edec),0.489,0.000,0.089,0 in both passes,0,1069797,SIGNOFF PASS with 29 checks and every goal (power 37.494 mW); final DEF byte-identical to full8; own checks pass; pins equal release 1.0's
 full10_rev2,2026-12-25,94afea8,whole sign-off (edec_rev2),0.478,0.000,0.094,0 in both passes,0,1072855,SIGNOFF PASS with 30 checks (frozen logic and pins; clock slew 133 ps); power 37.480 mW; pin comparison 0 moved on N S W; pins equal release 1.0's
+release11,2026-12-25,94afea8,release sign-off of both revisions,0.489,0.000,0.089,,0,1069797,signoff run --release: edec SIGNOFF PASS (30 checks) and edec_rev2 SIGNOFF PASS (31) with every recorded figure within 2%
+views11,2026-12-25,f365cf2,hand-off views of both revisions,,,,,,,make views-all on full10's layouts: first a crash on the functional SDC (cell variable written as handles) then a missing clock in the shift SDC; both writer faults fixed; every view check passes

@@ -16,58 +16,73 @@ is the first one cut by an ECO (`eco/rev2/README.rst`).
 
 ## Status
 
-Both revisions are **signed off**. Run `full5` (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-ee64c3e) ended in `SIGNOFF PASS` for `edec` (29 checks passed) and, run again alone in the same checkout after it was
-killed for want of memory, for `edec_rev2` (30 checks passed, the frozen logic and pins among them). The project's own
-checks passed on both layouts once the clock report read the layouts' extracted parasitics (commit 1cc7f67, which
-changes no file that the layouts are built from). `signoff run --release` then passed on both configurations. The
-pin comparison shows 0 moved pins on the north, south and west edges and 0 moved SRAMs. Run `full6` repeated
-`make signoff` on a clean clone of commit d9d60cd, with the bench of run mutants3: both revisions passed again, with
-final layouts byte-identical to full5's, and so did the own checks and the pin comparison. Each run is recorded in
-`runs/` (`runs/full5.rst` and `runs/full6.rst` for these).
+Release 1.1 recovers power by clock gating, with the function, the pins and the floorplan of release 1.0. Both
+revisions are **signed off**: run `full10` (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 94afea8)
+ended in `SIGNOFF PASS` for `edec` and for `edec_rev2`, with the power goal of at most 44.7 mW at the workload, and
+`signoff run --release` passed on both configurations. The workload power fell from 63.8 mW to 37.5 mW
+(first revision), 41% less. Synthesis turns the enable of each register bank of two bits or more that it can time into an
+`sg13g2_slgcp_1` gate (1,088 gates for 5,662 of 9,767 bits, beside the eight gates of the engines' partition slots),
+the flow connects their test enables to `scan_en` and hangs them on the clock trunk ahead of the taps, and the
+synthesized netlist shrank from 50,880 to 40,354 cells, since the enable multiplexers went. The outline, the 13 SRAMs
+and every pin of each revision equal release 1.0's (`make compare-pins-release`), and the second revision shows 0 moved
+pins on the north, south and west edges. The runs are recorded in `runs/` (`runs/census1.rst`, `runs/gating1.rst`,
+`runs/exceptions1.rst`, `runs/full8.rst` and `runs/full10.rst`).
 
 Open, and not part of the sign-off verdict:
 
-- Mutant survivors (`tb/README.rst`, `runs/mutants3.rst`). Both draws pass their bars (default 27 of 30 and 19 of 20,
-  `--seed 2` 26 of 30 and 19 of 20). Of the survivors, one is killed only by the bench in four states (an index that
-  the sign-off's simulator wraps), four are proved by formal checks to change no output (the ring-full compare among
-  them, under the ring controller's own assumption that no empty ring is freed, run ring1), the merge's take during an
-  abort changes only `m_axis_tdata` while `m_axis_tvalid` is low, which the interface leaves undefined, and three
-  change only timing (the direct handoff from engine 3 to engine 0, the staging arbiter's order and the
-  update pass starting one cycle late).
-- The three RC corners are the kit's one nominal extraction scaled by 1.12 and 0.88, and the SRAMs are black boxes in
-  LVS; both are sign-off's own notes.
+- Some register banks that the census shows would pay keep their multiplexers: every `fab_clk` register, the stream
+  input's FIFO words and configuration, the frame configuration and the staging pointers, about 5 mW in all
+  (`runs/gating1.rst`). The merge's output registers got gates although they load in 98% of the cycles.
+- Branch padding of the clock tree leaves the narrow gates' late tail, so the `clk` skew is about 0.6 ns against
+  0.44 ns in release 1.0; sign-off's hold and port-window checks pass (`doc/design_review.rst`, rows 17 to 20).
+- Mutant survivors (`tb/README.rst`, `runs/mutants3.rst`). Both draws pass their bars (default 27 of 30 and 19 of 20).
+  Of the survivors, one is killed only by the bench in four states (an index that the sign-off's simulator wraps),
+  four are proved by formal checks to change no output (the ring-full compare among them, under the ring
+  controller's own assumption that no empty ring is freed, run ring1), the merge's take during an abort changes only
+  `m_axis_tdata` while `m_axis_tvalid` is low, which the interface leaves undefined, and three change only timing.
+- The three RC corners are the kit's one nominal extraction scaled by 1.12 and 0.88, the SRAMs are black boxes in
+  LVS, and the power figures leave glitch power out; all three are sign-off's own notes.
 
-**RTL freeze**: the RTL is frozen at commit 41cfc79. Later commits reworded only its comments (citations by title), and
-synthesis gives the same netlist byte for byte. The scan netlist of that RTL at 50% starting utilization gives a die
-of 4,233.60 x 1,058.40 um (4.481 mm2), which the specification's limits now hold as a goal.
+**RTL freeze**: the RTL is frozen at commit 41cfc79, and release 1.1 does not change it; the gates come from
+synthesis. The scan netlist of that RTL at 50% starting utilization gave a die of 4,233.60 x 1,058.40 um (4.481 mm2),
+which the specification's limits hold as a goal and the floorplan now takes as fixed.
 
-| target | specification | `edec` (full5, ee64c3e) | `edec_rev2` (full5, ee64c3e) |
-|---|---|---|---|
-| throughput, 1080p30 | at most 500 cycles a macroblock | 337 (bench run `test=workload`) | 337 (same RTL) |
-| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0 | +0.333 ns | +0.375 ns |
-| hold, all corners | >= 0 | +0.083 ns (fast) | +0.099 ns (fast) |
-| fabric clock | 100 MHz, asynchronous | met; crossings listed and checked | met; crossings listed and checked |
-| scan shift | 25 MHz, eight chains | timed; 8 chains shift 19,662 bits | timed; 8 chains shift 19,662 bits |
-| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner |
-| port registers | within 300 ps of the clock's mean | 0.175 ns | 0.204 ns |
-| clock | | latency 2.92 ns, skew 0.435 ns, slew 101 ps (typical) | latency 2.92 ns, skew 0.453 ns, slew 129 ps |
-| size | about 32,000 cells (the limits plan 64,000) | 50,880 cells after synthesis | same netlist, buffers and sizes aside |
-| outline | 4:1, 50% starting utilization, die at most 4,481,000 um2 | 4,233.60 x 1,058.40 um, 4,480,842 um2; 53.0% after routing | 4,021.92 x 1,058.40 um, 4,256,800 um2; 55.8% after routing |
-| late change | east 5% cut, N/S/W pins and SRAMs kept | | 0 pins moved on N, S, W; 67 east pins moved with the edge; 0 SRAMs moved |
-| static IR drop | under 3% per rail | 0.06% | 0.08% |
-| power, workload | | 63.8 mW | 63.8 mW |
-| signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, no router violation | routed on Metal2 to Metal5, no router violation |
-| DRC and LVS | clean | clean | clean |
+| target | specification | `edec` 1.1 (full10, 94afea8) | `edec_rev2` 1.1 (full10, 94afea8) | `edec` 1.0 (full5, ee64c3e) | `edec_rev2` 1.0 (full5, ee64c3e) |
+|---|---|---|---|---|---|
+| throughput, 1080p30 | at most 500 cycles a macroblock | 337 | 337 | 337 | 337 |
+| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0 | +0.489 ns | +0.478 ns | +0.333 ns | +0.375 ns |
+| hold, all corners | >= 0 | +0.089 ns | +0.094 ns | +0.083 ns | +0.099 ns |
+| fabric clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | met | met |
+| scan shift | 25 MHz, eight chains | timed; 19,662 bits shift | timed; 19,662 bits shift | same | same |
+| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner | met | met |
+| port registers | within 300 ps of the clock's mean (500 ps beside an SRAM) | 239 ps (336 ps in shift, where the reset pins now reach every flop) | 216 ps (319 ps in shift) | 175 ps | 204 ps |
+| clock | | latency 3.14 ns, skew 0.68 ns, slew 131 ps | latency 3.14 ns, skew 0.65 ns, slew 133 ps | 2.92 ns, 0.44 ns, 101 ps | 2.92 ns, 0.45 ns, 129 ps |
+| power, workload | 1.1: at most 44.7 mW | 37.5 mW | 37.5 mW | 63.8 mW | 63.8 mW |
+| cell area | 1.1: at most release 1.0's | 1,069,797 um2 | 1,072,855 um2 | 1,110,674 um2 | 1,114,281 um2 |
+| size | about 32,000 cells (the limits plan 64,000) | 40,354 cells after synthesis | same netlist | 50,880 | same netlist |
+| outline | 4:1, die at most 4,481,000 um2 | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | same | same |
+| late change | east 5% cut, N/S/W pins and SRAMs kept | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved |
+| static IR drop | under 3% per rail | 0.08% | 0.08% | 0.06% | 0.08% |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | same | same |
+| DRC and LVS | clean | clean | clean | clean | clean |
+
+## Release 1.1
+
+Release 1.1 holds both revisions at the figures of run `full10`, whose layouts were built from commit 94afea8.
+`signoff run signoff/edec.toml --release` and `signoff run signoff/edec_rev2.toml --release` both ended in `SIGNOFF
+PASS` in that run's checkout (30 and 31 checks, every recorded figure within its 2%). Check out commit f365cf2 for
+release 1.1: it adds to 94afea8 the records, the pictures and two fixes of the hand-off constraint writer, which no
+layout or sign-off check reads. `make views-all` in run full10's checkout, with that writer, built the hand-off views
+of both revisions with every view check passed. The views are described in `doc/integration.rst`.
 
 ## Release 1.0
 
-Release 1.0 holds both revisions at the figures above. They come from the clean-checkout `make signoff` of commit
-ee64c3e (run `full5`); the records, the recorded figures in `runs/signoff.csv` and the clock report's parasitics followed
-in later commits, none of which changes the RTL, the constraints, the flow or the ECO. `signoff run signoff/edec.toml
---release` and `signoff run signoff/edec_rev2.toml --release` both ended in `SIGNOFF PASS` in that checkout, with every
-recorded figure within its 2% (the release leaves out the DRC deck's extra rules, which the whole runs passed). The
-hand-off views of each revision (`make views-all`) are described in `doc/integration.rst`.
+Release 1.0 holds both revisions at the figures of run `full5` (commit ee64c3e) in the table above. Check out commit
+e49469c for release 1.0: it is the last commit of that release, with the bench that is now locked. `make signoff` on a
+clean clone of d9d60cd (run `full6`) built final layouts byte-identical to full5's, and the commits from there to
+e49469c change no file that the layouts are built from (they add formal proofs, records and guides). `signoff run
+--release` passed on both configurations in full5's checkout (the release leaves out the DRC deck's extra rules,
+which the whole runs passed).
 
 ## Using it
 
