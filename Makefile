@@ -23,6 +23,10 @@ export SYNTH_SDC := constraints/edec_synth.sdc
 # the fewest register bits that share an enable and get a clock gate
 export CLOCK_GATE_MIN_BITS := 2
 
+# The merge's output and skid registers load in 98% of the cycles, so a gate there costs more than
+# it saves: they keep their multiplexers.
+export CLOCK_GATE_EXCEPT := u_coef_merge.m_axis_tdata* u_coef_merge.skid_*
+
 include tools/tools.mk
 
 # open tools and sign-off
