@@ -38,7 +38,8 @@ if {[llength $gates]} {
 
 # Gate the clock of every register bank that shares an enable; the flow connects each gate's
 # test enable to scan_en.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_MIN_BITS)
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_MIN_BITS) \
+  -except $::env(CLOCK_GATE_EXCEPT)
 
 # build
 synthesize -stages $out_dir/stages

@@ -24,7 +24,8 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 set_keep_hierarchy -all -across
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_MIN_BITS)
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_MIN_BITS) \
+  -except [string map {. /} $::env(CLOCK_GATE_EXCEPT)]
 synthesize
 
 # count standard cells, their area and the macros by top-level instance
