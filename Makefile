@@ -34,7 +34,7 @@ OPENROAD := openroad -no_init -exit
 EARLY_SIGNOFF := signoff run signoff/edec.toml --early
 
 .PHONY: all synth floorplan scan pdn global-place detail-place place picture \
-        stitch cts route-global route-detail finish gds layout layout-picture \
+        stitch cts spares route-global route-detail finish gds layout layout-picture \
         check-floorplan check-floorplan-demo equivalence early ci-flow clean-flow
 
 all: place
@@ -93,8 +93,14 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_1_stitch.odb flow/cts.tcl $(LAYOUT_SETTINGS
 
 cts: $(FLOW_DIR)/6_cts.odb
 
+# spare cells in free space on a grid, tied and held
+$(FLOW_DIR)/6_1_spares.odb: $(FLOW_DIR)/6_cts.odb flow/spares.tcl $(FLOW_SETTINGS)
+	$(PLACE_AND_ROUTE) flow/spares.tcl 2>&1 | tee $(LOG_DIR)/6_1_spares.log
+
+spares: $(FLOW_DIR)/6_1_spares.odb
+
 # Global routing stops on overflow; detailed routing starts only from a routed database.
-$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_cts.odb flow/route_global.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_1_spares.odb flow/route_global.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
 	$(PLACE_AND_ROUTE) flow/route_global.tcl 2>&1 | tee $(LOG_DIR)/7_groute.log
 
 $(FLOW_DIR)/8_droute.odb: $(FLOW_DIR)/7_groute.odb flow/route_detail.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set_thread_count $layout_threads
 # The second revision starts from its own placement stage.
-set start_stage [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "6_cts"}]
+set start_stage [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "6_1_spares"}]
 read_db $flow_dir/$start_stage.odb
 source flow/corners.tcl
 source flow/fences.tcl

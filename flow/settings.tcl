@@ -98,6 +98,21 @@ set clock_pad_cell sg13g2_buf_16
 set clock_pad_threshold 0.10
 set clock_pad_rounds 5
 
+# Spare cells, for logic changes on metal alone: a cluster of this mix, with its own tie cells, at
+# each point of a staggered grid of this pitch, which puts every register within about 150 um of
+# one (run spares1). Points stand this far from a macro's halo and from the core's east edge.
+set spare_prefix spare
+set spare_pitch 200.0
+set spare_edge 25.0
+set spare_reach 150.0
+set spare_mix {
+  sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_8 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1
+  sg13g2_nor2b_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xnor2_1 sg13g2_mux2_2 sg13g2_dlygate4sd3_1
+  sg13g2_sdfrbpq_1
+}
+# The spare flop is held out of reset with its clock, data and scan pins tied low.
+set spare_high_pins {RESET_B}
+
 # Repair hold to 0.15 ns, because sign-off's extraction at the fast corner reads 60 to 75 ps less
 # hold slack at the SRAM inputs than the estimated wires that the repair works on.
 set hold_margin 0.15

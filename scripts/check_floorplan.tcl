@@ -45,6 +45,7 @@ set cell_area 0.0
 set macro_area 0.0
 set plain_flops 0
 set scan_flops 0
+set spare_cells {}
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -59,6 +60,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    lappend spare_cells $inst
+    continue
+  }
   if {[regexp {^sg13g2_df} $name]} {
     incr plain_flops
   }
@@ -265,7 +270,7 @@ foreach range [list $signal_layers $clock_layers] {
 check [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops without scan"
 set stray 0
 foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+  if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm SCE] getNet]
@@ -287,6 +292,26 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {$stray == 0}] "$stray scan flops with a scan enable that does not come from scan_en"
+
+# Spare flops stay off the chains: scan enable and scan input tied low, by their cluster's tie.
+if {[llength $spare_cells]} {
+  set spare_flops 0
+  set chained 0
+  foreach inst $spare_cells {
+    if {[$inst findITerm SCE] eq "NULL"} {
+      continue
+    }
+    incr spare_flops
+    foreach pin {SCE SCD} {
+      set net [[$inst findITerm $pin] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || "[[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]" ne $tie_low} {
+        incr chained
+      }
+    }
+  }
+  check [expr {$spare_flops > 0 && $chained == 0}] "[llength $spare_cells] spare cells, $spare_flops spare flops with scan enable and input tied low ($chained pins not)"
+}
 puts "check_floorplan: chains are not stitched yet, so their order and balance are not checked"
 
 if {$failures > 0} {

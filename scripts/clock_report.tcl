@@ -211,7 +211,15 @@ proc note_branch {clock pin value} {
 }
 
 # sinks of each clock: register clock pins and SRAM clock pins
-set register_pins [all_registers -edge_triggered -clock_pins]
+set register_pins {}
+set spare_flops 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match ${spare_prefix}_* [get_name [get_cells -of_objects $pin]]]} {
+    incr spare_flops
+    continue
+  }
+  lappend register_pins $pin
+}
 set macro_pins {}
 foreach cell [get_cells -quiet -filter "ref_name =~ RM_*" *] {
   foreach pin [get_pins -of_objects $cell] {
@@ -260,7 +268,7 @@ foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
   dict set port_cells [get_name $cell] 1
 }
 say "clock_report: [llength $register_pins] register clock pins, [llength $macro_pins] SRAM clock pins,\
-  [dict size $port_cells] cells at the ends of port paths"
+  [dict size $port_cells] cells at the ends of port paths; $spare_flops spare flops, clock tied low, left out"
 check [expr {$unclocked == 0}] "every register and SRAM clock pin has one clock with an arrival ($unclocked without)"
 
 # taps of the designed trunk

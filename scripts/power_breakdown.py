@@ -12,6 +12,8 @@ from pathlib import Path
 UNITS = ["u_stream_in", "u_stage_ctrl", "u_hdr_dec", "u_flag_queue", "u_engine[0]", "u_engine[1]", "u_engine[2]",
          "u_engine[3]", "u_handoff", "u_coef_merge", "u_frame_ctrl"]
 TOP = "edec"
+SPARES = "spares"
+SPARE_PREFIX = "spare_"
 CLASSES = ["flops", "clock tree", "clock gates", "combinational", "SRAMs", "leakage"]
 CLOCK_PORTS = ["clk", "fab_clk"]
 
@@ -94,6 +96,8 @@ def read_netlist(path, liberty):
 
 
 def unit_of_name(name):
+    if name.startswith(SPARE_PREFIX):
+        return SPARES
     for unit in UNITS:
         if name.startswith(unit + "."):
             return unit
@@ -203,7 +207,7 @@ def main():
         count_below(root)
 
     # add up
-    table = {name: dict.fromkeys(CLASSES, 0.0) for name in UNITS + [TOP]}
+    table = {name: dict.fromkeys(CLASSES, 0.0) for name in UNITS + [SPARES, TOP]}
     for name, (dynamic, leakage) in power.items():
         if name in clock_cells:
             column = "clock gates" if kind[name] == "gate" else "clock tree"

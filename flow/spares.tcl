@@ -1,0 +1,303 @@
+# Spare cells of edec
+
+source flow/settings.tcl
+set_thread_count $threads
+read_db $flow_dir/6_cts.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc box_of {box} {
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+proc inside {x y boxes margin} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# core, macros, and the band between the two rows of macros
+lassign [box_of [$block getCoreArea]] core_left core_bottom core_right core_top
+set middle [expr {($core_bottom + $core_top) / 2.0}]
+set macros {}
+set band_bottom $core_bottom
+set band_top $core_top
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [box_of [$inst getBBox]]
+  lappend macros $box
+  lassign $box x0 y0 x1 y1
+  if {($y0 + $y1) / 2.0 < $middle} {
+    set band_bottom [expr {max($band_bottom, $y1)}]
+  } else {
+    set band_top [expr {min($band_top, $y0)}]
+  }
+}
+
+# channels of the probability SRAMs, from their fences, and the outlets, from their partial blockages
+set channels {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend channels [concat [box_of $box] [list $region]]
+  }
+}
+set outlets {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    lappend outlets [box_of [$blockage getBBox]]
+  }
+}
+puts [format "spares: band from y %.2f to %.2f um, %d channels, %d outlets" $band_bottom $band_top \
+  [llength $channels] [llength $outlets]]
+
+# Lay a staggered grid over the core: a row through the south row of macros, three through the band
+# and one through the north row. A point on a macro moves just above or below it into free space;
+# points in the outlets are dropped, and each channel gets two points of its own at its quarters.
+# The last point of a row stands off the core's east edge.
+set band_height [expr {$band_top - $band_bottom}]
+set levels [list [expr {($core_bottom + $band_bottom) / 2.0}] \
+  [expr {$band_bottom + $band_height / 6.0}] [expr {$band_bottom + $band_height / 2.0}] \
+  [expr {$band_bottom + 5.0 * $band_height / 6.0}] [expr {($band_top + $core_top) / 2.0}]]
+set points {}
+set row 0
+foreach y $levels {
+  set x [expr {$core_left + ($row % 2 ? 0.5 : 1.0) * $spare_pitch}]
+  while {$x < $core_right} {
+    set x [expr {min($x, $core_right - $spare_edge)}]
+    if {[llength [inside $x $y $outlets $macro_halo]] || [llength [inside $x $y $channels $macro_halo]]} {
+      set x [expr {$x + $spare_pitch}]
+      continue
+    }
+    set macro [inside $x $y $macros $macro_halo]
+    if {![llength $macro]} {
+      lappend points [list $x $y grid]
+      set x [expr {$x + $spare_pitch}]
+      continue
+    }
+    lassign $macro x0 y0 x1 y1
+    set best {}
+    foreach moved [list [expr {$y1 + $macro_halo + $spare_edge}] [expr {$y0 - $macro_halo - $spare_edge}]] {
+      if {$moved < $core_bottom + $spare_edge || $moved > $core_top - $spare_edge || [llength [inside $x $moved $macros $macro_halo]]} {
+        continue
+      }
+      if {![llength $best] || abs($moved - $y) < abs($best - $y)} {
+        set best $moved
+      }
+    }
+    if {[llength $best]} {
+      lappend points [list $x $best beside]
+    }
+    set x [expr {$x + $spare_pitch}]
+  }
+  incr row
+}
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  foreach share {0.25 0.75} {
+    lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {($y0 + $y1) / 2.0}] channel]
+  }
+}
+set points [lsort -real -index 0 [lsort -real -index 1 $points]]
+puts "spares: [llength $points] clusters"
+
+# Name the region of a point for the reports.
+proc region_of {x y} {
+  global band_bottom band_top channels
+  if {[llength [inside $x $y $channels 0]]} {
+    return channel
+  }
+  if {$y >= $band_bottom && $y <= $band_top} {
+    return band
+  }
+  return [expr {$y > $band_top ? "north row" : "south row"}]
+}
+
+# Create each cluster at its point with its own tie cells. Inputs named in spare_high_pins go to
+# the high tie, all others to the low one, the spare flop's clock included; outputs stay open.
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set spares {}
+set clusters {}
+set index 0
+foreach point $points {
+  lassign $point x y kind
+  set cluster [format "%s_c%02d" $spare_prefix $index]
+  set high [odb::dbNet_create $block ${cluster}_high]
+  set low [odb::dbNet_create $block ${cluster}_low]
+  set members {}
+  foreach master_name [concat $spare_mix [list [lindex [split $tie_high /] 0] [lindex [split $tie_low /] 0]]] {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master ${cluster}_[regsub {^sg13g2_} $master_name {}]]
+    set left [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
+    set bottom [expr {round($core_bottom * $dbu + floor(($y - $core_bottom) * $dbu / $row_height) * $row_height)}]
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$mterm getName]
+      if {"$master_name/$pin" eq $tie_high} {
+        $iterm connect $high
+      } elseif {"$master_name/$pin" eq $tie_low} {
+        $iterm connect $low
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        $iterm connect [expr {$pin in $spare_high_pins ? $high : $low}]
+      }
+    }
+    set channel [inside $x $y $channels 0]
+    if {[llength $channel]} {
+      [lindex $channel 4] addInst $inst
+    }
+    $inst setDoNotTouch 1
+    lappend members $inst
+    lappend spares $inst
+  }
+  $high setDoNotTouch 1
+  $low setDoNotTouch 1
+  lappend clusters [list $cluster $x $y $kind $members]
+  incr index
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Legalize the spares alone into free sites: every other cell is locked where it stands.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${spare_prefix}_* [$inst getName]]} {
+    set before($inst) [$inst getLocation]
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set moved 0
+foreach inst $locked {
+  if {[$inst getLocation] ne $before($inst)} {
+    incr moved
+  }
+}
+if {$moved} {
+  error "spares: $moved cells other than the spares moved"
+}
+
+# report each cluster and the cells by type and region
+file mkdir $flow_dir/reports
+set table [open $flow_dir/spares.tsv w]
+puts $table "cluster\tregion\tgrid_x\tgrid_y\tx\ty\tcells\tfarthest_cell_um"
+set by_type {}
+set in_outlets 0
+set centres {}
+foreach cluster $clusters {
+  lassign $cluster name x y kind members
+  set sum_x 0.0
+  set sum_y 0.0
+  set farthest 0.0
+  foreach inst $members {
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2.0}]
+    set cy [expr {($y0 + $y1) / 2.0}]
+    set sum_x [expr {$sum_x + $cx}]
+    set sum_y [expr {$sum_y + $cy}]
+    set farthest [expr {max($farthest, hypot($cx - $x, $cy - $y))}]
+    if {[llength [inside $cx $cy $outlets 0]]} {
+      incr in_outlets
+    }
+    dict incr by_type "[[$inst getMaster] getName]|[region_of $x $y]"
+  }
+  set cx [expr {$sum_x / [llength $members]}]
+  set cy [expr {$sum_y / [llength $members]}]
+  lappend centres [list $cx $cy]
+  puts $table [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%d\t%.1f" $name [region_of $x $y] $x $y $cx $cy [llength $members] $farthest]
+}
+close $table
+if {$in_outlets} {
+  error "spares: $in_outlets spare cells stand in the outlets"
+}
+
+set report [open $flow_dir/reports/6_1_spares.txt w]
+set regions {band channel "north row" "south row"}
+puts $report [format "%-22s %8s %8s %10s %10s %8s" cell {*}$regions all]
+set area 0.0
+foreach master_name [concat $spare_mix [list [lindex [split $tie_high /] 0] [lindex [split $tie_low /] 0]]] {
+  set counts {}
+  set total 0
+  foreach region $regions {
+    set count [expr {[dict exists $by_type "$master_name|$region"] ? [dict get $by_type "$master_name|$region"] : 0}]
+    lappend counts $count
+    incr total $count
+  }
+  set master [$db findMaster $master_name]
+  set area [expr {$area + $total * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  puts $report [format "%-22s %8d %8d %10d %10d %8d" $master_name {*}$counts $total]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match ${spare_prefix}_* [$inst getName]]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+puts $report [format "spares: %d clusters, %d cells, %.0f um2, %.2f%% of the other standard cells' %.0f um2" \
+  [llength $clusters] [llength $spares] $area [expr {100.0 * $area / $cell_area}] $cell_area]
+
+# distance from every register to the nearest cluster's centre
+set distances {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]
+      || [string match ${spare_prefix}_* [$inst getName]]} {
+    continue
+  }
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set nearest 1e9
+  foreach centre $centres {
+    lassign $centre cx cy
+    set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+  }
+  lappend distances $nearest
+  lappend located [list $nearest [$inst getName] $x $y]
+}
+foreach far [lrange [lsort -real -decreasing -index 0 $located] 0 4] {
+  puts [format "spares: farthest register %s at (%.1f, %.1f), %.1f um from a cluster" [lindex $far 1] {*}[lrange $far 2 3] [lindex $far 0]]
+}
+set distances [lsort -real $distances]
+set count [llength $distances]
+set beyond 0
+foreach distance $distances {
+  if {$distance > $spare_reach} {
+    incr beyond
+  }
+}
+puts $report [format "spares: %d registers, nearest cluster at most %.1f um (median %.1f, 90%% within %.1f), %d beyond %.0f um" \
+  $count [lindex $distances end] [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {int(0.9 * $count)}]] \
+  $beyond $spare_reach]
+close $report
+puts [exec cat $flow_dir/reports/6_1_spares.txt]
+if {$beyond} {
+  error "spares: $beyond registers lie farther than $spare_reach um from a cluster"
+}
+
+# save the stage
+write_db $flow_dir/6_1_spares.odb
+write_def $flow_dir/6_1_spares.def
+write_verilog $flow_dir/6_1_spares.v
