@@ -327,6 +327,26 @@ clock-report-demo: $(FLOW_DIR)/5_dplace.odb
 	! scripts/clock_report.sh -out $(CHECK_DIR)/clock/demo $(FLOW_DIR)/5_dplace.def > $(CHECK_DIR)/clock/demo.log 2>&1
 	grep "no clock tree found on clk" $(CHECK_DIR)/clock/demo.log
 
+# spare cells of each routed revision by type and region, and each register's distance to a cluster
+.PHONY: spare-report spare-report-rev2 spare-report-demo
+SPARE_REPORT_DIR := $(CHECK_DIR)/spares
+
+spare-report: $(FLOW_DIR)/final.odb scripts/spare_report.tcl flow/spare_report.tcl
+	@mkdir -p $(SPARE_REPORT_DIR)
+	SPARE_DEF=$(FLOW_DIR)/final.def SPARE_REPORT=$(SPARE_REPORT_DIR)/edec.txt $(OPENROAD) scripts/spare_report.tcl
+
+spare-report-rev2: $(REV2_DIR)/final.odb scripts/spare_report.tcl flow/spare_report.tcl
+	@mkdir -p $(SPARE_REPORT_DIR)
+	SPARE_DEF=$(REV2_DIR)/final.def SPARE_REPORT=$(SPARE_REPORT_DIR)/edec_rev2.txt $(OPENROAD) scripts/spare_report.tcl
+
+# The placement from before the spares must fail the report.
+spare-report-demo: $(FLOW_DIR)/5_dplace.odb scripts/spare_report.tcl flow/spare_report.tcl
+	@mkdir -p $(SPARE_REPORT_DIR)
+	! SPARE_DEF=$(FLOW_DIR)/5_dplace.def SPARE_REPORT=$(SPARE_REPORT_DIR)/demo.txt $(OPENROAD) scripts/spare_report.tcl \
+	  > $(SPARE_REPORT_DIR)/demo.log 2>&1
+	grep "the layout holds no spare cluster" $(SPARE_REPORT_DIR)/demo.log
+	@echo "spare-report-demo: the report failed on the layout without spares, as it must"
+
 # Power by unit and class from sign-off's power table of each revision, with its final netlist.
 .PHONY: power-breakdown power-breakdown-rev2 power-breakdown-demo
 POWER_LIBERTY := /opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -410,7 +430,7 @@ signoff-edec signoff-edec_rev2: signoff-%:
 
 own-checks: gds rev2-gds
 	$(MAKE) -k four-state scan-shift clock-report outline scan-shift-rev2 clock-report-rev2 outline-rev2 \
-	  power-breakdown power-breakdown-rev2
+	  power-breakdown power-breakdown-rev2 spare-report spare-report-rev2
 	$(MAKE) pins pins-rev2
 	$(MAKE) compare-pins compare-pins-release
 

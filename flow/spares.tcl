@@ -112,18 +112,6 @@ foreach channel $channels {
 set points [lsort -real -index 0 [lsort -real -index 1 $points]]
 puts "spares: [llength $points] clusters"
 
-# Name the region of a point for the reports.
-proc region_of {x y} {
-  global band_bottom band_top channels
-  if {[llength [inside $x $y $channels 0]]} {
-    return channel
-  }
-  if {$y >= $band_bottom && $y <= $band_top} {
-    return band
-  }
-  return [expr {$y > $band_top ? "north row" : "south row"}]
-}
-
 # Create each cluster at its point with its own tie cells. Inputs named in spare_high_pins go to
 # the high tie, all others to the low one, the spare flop's clock included; outputs stay open.
 set rows [$block getRows]
@@ -146,7 +134,7 @@ foreach point $points {
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       set pin [$mterm getName]
@@ -199,103 +187,45 @@ if {$moved} {
   error "spares: $moved cells other than the spares moved"
 }
 
-# report each cluster and the cells by type and region
+# Name the region of a grid point.
+proc region_of {x y} {
+  global band_bottom band_top channels
+  if {[llength [inside $x $y $channels 0]]} {
+    return channel
+  }
+  if {$y >= $band_bottom && $y <= $band_top} {
+    return band
+  }
+  return [expr {$y > $band_top ? "north row" : "south row"}]
+}
+
+# list each cluster against its grid point
 file mkdir $flow_dir/reports
 set table [open $flow_dir/spares.tsv w]
-puts $table "cluster\tregion\tgrid_x\tgrid_y\tx\ty\tcells\tfarthest_cell_um"
-set by_type {}
+puts $table "cluster\tregion\tgrid_x\tgrid_y\tcells\tfarthest_cell_um"
 set in_outlets 0
-set centres {}
 foreach cluster $clusters {
   lassign $cluster name x y kind members
-  set sum_x 0.0
-  set sum_y 0.0
   set farthest 0.0
   foreach inst $members {
     lassign [box_of [$inst getBBox]] x0 y0 x1 y1
     set cx [expr {($x0 + $x1) / 2.0}]
     set cy [expr {($y0 + $y1) / 2.0}]
-    set sum_x [expr {$sum_x + $cx}]
-    set sum_y [expr {$sum_y + $cy}]
     set farthest [expr {max($farthest, hypot($cx - $x, $cy - $y))}]
     if {[llength [inside $cx $cy $outlets 0]]} {
       incr in_outlets
     }
-    dict incr by_type "[[$inst getMaster] getName]|[region_of $x $y]"
   }
-  set cx [expr {$sum_x / [llength $members]}]
-  set cy [expr {$sum_y / [llength $members]}]
-  lappend centres [list $cx $cy]
-  puts $table [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%d\t%.1f" $name [region_of $x $y] $x $y $cx $cy [llength $members] $farthest]
+  puts $table [format "%s\t%s\t%.2f\t%.2f\t%d\t%.1f" $name [region_of $x $y] $x $y [llength $members] $farthest]
 }
 close $table
 if {$in_outlets} {
   error "spares: $in_outlets spare cells stand in the outlets"
 }
 
-set report [open $flow_dir/reports/6_1_spares.txt w]
-set regions {band channel "north row" "south row"}
-puts $report [format "%-22s %8s %8s %10s %10s %8s" cell {*}$regions all]
-set area 0.0
-foreach master_name [concat $spare_mix [list [lindex [split $tie_high /] 0] [lindex [split $tie_low /] 0]]] {
-  set counts {}
-  set total 0
-  foreach region $regions {
-    set count [expr {[dict exists $by_type "$master_name|$region"] ? [dict get $by_type "$master_name|$region"] : 0}]
-    lappend counts $count
-    incr total $count
-  }
-  set master [$db findMaster $master_name]
-  set area [expr {$area + $total * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  puts $report [format "%-22s %8d %8d %10d %10d %8d" $master_name {*}$counts $total]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![string match ${spare_prefix}_* [$inst getName]]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-puts $report [format "spares: %d clusters, %d cells, %.0f um2, %.2f%% of the other standard cells' %.0f um2" \
-  [llength $clusters] [llength $spares] $area [expr {100.0 * $area / $cell_area}] $cell_area]
-
-# distance from every register to the nearest cluster's centre
-set distances {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]
-      || [string match ${spare_prefix}_* [$inst getName]]} {
-    continue
-  }
-  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
-  set x [expr {($x0 + $x1) / 2.0}]
-  set y [expr {($y0 + $y1) / 2.0}]
-  set nearest 1e9
-  foreach centre $centres {
-    lassign $centre cx cy
-    set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
-  }
-  lappend distances $nearest
-  lappend located [list $nearest [$inst getName] $x $y]
-}
-foreach far [lrange [lsort -real -decreasing -index 0 $located] 0 4] {
-  puts [format "spares: farthest register %s at (%.1f, %.1f), %.1f um from a cluster" [lindex $far 1] {*}[lrange $far 2 3] [lindex $far 0]]
-}
-set distances [lsort -real $distances]
-set count [llength $distances]
-set beyond 0
-foreach distance $distances {
-  if {$distance > $spare_reach} {
-    incr beyond
-  }
-}
-puts $report [format "spares: %d registers, nearest cluster at most %.1f um (median %.1f, 90%% within %.1f), %d beyond %.0f um" \
-  $count [lindex $distances end] [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {int(0.9 * $count)}]] \
-  $beyond $spare_reach]
-close $report
-puts [exec cat $flow_dir/reports/6_1_spares.txt]
-if {$beyond} {
-  error "spares: $beyond registers lie farther than $spare_reach um from a cluster"
-}
+# count the spares by type and region, and the distance from each register to a cluster
+source flow/spare_report.tcl
+report_spares $flow_dir/reports/6_1_spares.txt
 
 # save the stage
 write_db $flow_dir/6_1_spares.odb

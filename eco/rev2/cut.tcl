@@ -132,6 +132,66 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare clusters keep their places, held while the cells around them move, so that the grid stays
+# as regular as in the first revision. A cluster whose centre lies east of the new core's edge is
+# taken out, and one that only reaches past the edge moves west as a whole, on the sites, until it
+# fits, and is held there.
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp "^(${spare_prefix}_c\\d+)_" [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+file mkdir $flow_dir/reports
+set spare_list [open $flow_dir/reports/6_eco_spares.txt w]
+set core_end [expr {round($core_right * $dbu)}]
+set held_spares {}
+set removed_clusters 0
+set moved_clusters 0
+dict for {cluster members} $clusters {
+  set sum 0.0
+  set east 0
+  foreach inst $members {
+    set box [$inst getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set east [expr {max($east, [$box xMax])}]
+  }
+  set centre [expr {$sum / [llength $members] / $dbu}]
+  if {$centre > $core_right} {
+    foreach suffix {high low} {
+      [$block findNet ${cluster}_$suffix] setDoNotTouch 0
+    }
+    foreach inst $members {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+    foreach suffix {high low} {
+      odb::dbNet_destroy [$block findNet ${cluster}_$suffix]
+    }
+    puts $spare_list [format "%s removed, centre at x %.2f um, east of the core's edge" $cluster $centre]
+    incr removed_clusters
+  } elseif {$east > $core_end} {
+    set site_step [$site getWidth]
+    set step [expr {int(ceil(($east - $core_end + $spare_edge * $dbu) / double($site_step))) * $site_step}]
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x - $step}] $y
+      $inst setPlacementStatus FIRM
+      lappend held_spares $inst
+    }
+    puts $spare_list [format "%s moved %.2f um west, centre at x %.2f um, past the core's edge" $cluster \
+      [expr {$step / $dbu}] $centre]
+    incr moved_clusters
+  } else {
+    foreach inst $members {
+      $inst setPlacementStatus FIRM
+      lappend held_spares $inst
+    }
+  }
+}
+close $spare_list
+puts "eco: [dict size $clusters] spare clusters, $removed_clusters removed east of the new edge, $moved_clusters moved west, the rest held"
+
 # Pull the cells east of the pivot towards it, in proportion, so that the strip's cells land in
 # the band beside it and the added density spreads over that part of the length. Cells below the
 # band east of the south row are pulled towards the row's end instead, so that none lands on a
@@ -202,9 +262,12 @@ foreach gate [$block getInsts] {
 }
 puts "eco: $rejoined cells moved to keep the clock gates' banks together"
 
-# legalize, with the channels' members kept in their fences
+# legalize, with the channels' members kept in their fences and the held spares in place
 detailed_placement
 check_placement
+foreach inst $held_spares {
+  $inst setPlacementStatus PLACED
+}
 
 # supply grid of the new outline
 source flow/grid.tcl
