@@ -551,3 +551,33 @@ pins-demo: scripts/compare_pins.py
 	grep "west pin rst_n: moved" $(PINS_CHECK_DIR)/demo/compare.log
 	grep "macro u_handoff.*: moved" $(PINS_CHECK_DIR)/demo/compare.log
 	@echo "pins-demo: the comparison failed on the moved pin and SRAM, as it must"
+
+# Mask layers of a metal-only ECO against its base GDS: only the metal and via layers may differ.
+.PHONY: compare-masks compare-masks-demo
+MASKS_DIR := $(CHECK_DIR)/masks
+BASE_GDS ?= $(FLOW_DIR)/final.gds
+ECO_GDS ?=
+MASKS_OUT ?= $(MASKS_DIR)/eco
+MASKS_THREADS ?= 1
+COMPARE_MASKS = scripts/compare_gds_layers.py --threads $(MASKS_THREADS)
+
+compare-masks: scripts/compare_gds_layers.py
+	@test -n "$(ECO_GDS)" || { echo "compare-masks: ECO_GDS must name the GDS of the ECO"; exit 1; }
+	@mkdir -p $(MASKS_OUT)
+	$(COMPARE_MASKS) --out $(MASKS_OUT) $(BASE_GDS) $(ECO_GDS) 2>&1 | tee $(MASKS_OUT)/compare.log
+
+# Show the comparison failing on a copy of the base with one contact added inside the die, and
+# passing on a copy with one Metal2 box added.
+compare-masks-demo: scripts/compare_gds_layers.py
+	@mkdir -p $(MASKS_DIR)/demo
+	scripts/compare_gds_layers.py add-shape --layer Cont.drawing --box 2000 500 2000.16 500.16 \
+	  $(BASE_GDS) $(MASKS_DIR)/demo/cont.gds
+	! $(COMPARE_MASKS) --out $(MASKS_DIR)/demo/cont $(BASE_GDS) $(MASKS_DIR)/demo/cont.gds > $(MASKS_DIR)/demo/cont.log 2>&1
+	grep "FAIL: Cont.drawing (6/0) differs" $(MASKS_DIR)/demo/cont.log
+	scripts/compare_gds_layers.py add-shape --layer Metal2.drawing --box 2000 500 2002 500.2 \
+	  $(BASE_GDS) $(MASKS_DIR)/demo/metal2.gds
+	$(COMPARE_MASKS) --out $(MASKS_DIR)/demo/metal2 $(BASE_GDS) $(MASKS_DIR)/demo/metal2.gds > $(MASKS_DIR)/demo/metal2.log 2>&1
+	grep -E "Metal2.drawing +10/0 .* differs" $(MASKS_DIR)/demo/metal2.log
+	grep -x "compare_gds_layers: changed masks: Metal2.drawing (10/0)" $(MASKS_DIR)/demo/metal2.log
+	grep "^compare_gds_layers: PASS" $(MASKS_DIR)/demo/metal2.log
+	@echo "compare-masks-demo: the comparison failed on the added contact and passed on the added Metal2 box, as it must"

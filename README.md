@@ -105,6 +105,7 @@ the design off.
 | `make views-all` | the hand-off views of both revisions in `build/views/edec` and `build/views/edec_rev2`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC by mode and corner, timing reports and the pin file |
 | `make pins pins-rev2 compare-pins` | the pin files of both revisions in `pins/` and their comparison |
 | `make compare-pins-release` | each revision's pin file, SRAMs and die against release 1.0's |
+| `make compare-masks ECO_GDS=FILE` | the masks that a metal-only ECO changes, layer by layer against `build/flow/final.gds`, failing where a layer other than metal or via differs |
 | `make power-breakdown`, `power-breakdown-rev2` | power by unit and class from a whole sign-off's power table |
 | `make census` | the register census of the workload: flops by enable, bank width and enable share (`CENSUS_RECORD=build/synth/registers.tsv` marks the gated bits) |
 | `make exception-endpoints` | the endpoints that each timing exception takes, by mode |
