@@ -95,6 +95,37 @@ foreach region [$block getRegions] {
   }
 }
 puts "clock tree: $moved fenced registers moved beside their macro pins"
+
+# Centre each narrow clock gate on its bank. Placed by wire length, a gate sits up to 100 um or
+# more off its registers, towards its enable logic, and the tree builder then puts a buffer
+# level below it, which makes its registers about 0.12 ns later than those of a gate beside them.
+set centred 0
+set spread {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL" || [$inst getRegion] ne "NULL"} {
+    continue
+  }
+  set bank [lmap iterm [[$gated getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $bank] > $clock_fanout} {
+    continue
+  }
+  set xs [lmap register $bank {expr {([[$register getBBox] xMin] + [[$register getBBox] xMax]) / 2}}]
+  set ys [lmap register $bank {expr {([[$register getBBox] yMin] + [[$register getBBox] yMax]) / 2}}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  set master [$inst getMaster]
+  $inst setLocation [expr {($x_low + $x_high - [$master getWidth]) / 2}] \
+    [expr {($y_low + $y_high - [$master getHeight]) / 2}]
+  incr centred
+  if {($x_high - $x_low + $y_high - $y_low) / 2.0 / $dbu > $clock_gate_reach} {
+    dict set spread [$inst getName] 1
+  }
+}
+puts "clock tree: $centred narrow clock gates centred on their banks, [dict size $spread] of them on banks\
+  wider than [format %.0f $clock_gate_reach] um from their centre"
 detailed_placement
 
 # Put a buffer at every data port, as sign-off asks of each port that switches.
@@ -148,13 +179,16 @@ set width [expr {$length / double($tap_count)}]
 
 # Clock gates and channel buffers hang ahead of the taps, on buffers of their own beside each
 # tap, fed from the trunk one stage before the tap. A gate's own delay and its tree below take
-# about one trunk stage longer than a tap's tree. The channels and the wide gates, whose registers
-# spread over a whole engine, hang straight on clk_early_*. The many narrow gates get a tree of
-# their own below clk_gates_*. The branches that come out early are padded once the trees are built.
+# about one trunk stage longer than a tap's tree. The channels, the wide gates, whose registers
+# spread over a whole engine, and the narrow gates on wide banks hang straight on clk_early_*. The
+# other narrow gates get a tree of their own below clk_gates_*. The branches that come out early
+# are padded once the trees are built.
 proc lead_net {prefix index offset} {
   global lead block band_y dbu
-  if {![dict exists $lead $prefix$index]} {
-    set tap [$block findInst clk_tap_$index]
+  set name $prefix$index
+  if {![dict exists $lead $name]} {
+    regexp {^[0-9]+} $index tap_index
+    set tap [$block findInst clk_tap_$tap_index]
     set box [$tap getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set feed [[$tap findITerm A] getNet]
@@ -163,13 +197,19 @@ proc lead_net {prefix index offset} {
         set feed [[[$iterm getInst] findITerm A] getNet]
       }
     }
-    dict set lead $prefix$index [trunk_buffer $prefix$index $x [expr {$band_y + $offset}] $feed]
+    dict set lead $name [trunk_buffer $name $x [expr {$band_y + $offset}] $feed]
   }
-  return [dict get $lead $prefix$index]
+  return [dict get $lead $name]
 }
 set lead {}
+
+# Start another early buffer beside the tap once one drives as many loads as the fanout limit.
+set early_loads {}
 proc early_net {index} {
-  lead_net clk_early_ $index 10.0
+  global early_loads clock_fanout
+  dict incr early_loads $index
+  set copy [expr {([dict get $early_loads $index] - 1) / $clock_fanout}]
+  lead_net clk_early_ [expr {$copy ? "${index}_$copy" : $index}] [expr {10.0 + 10.0 * $copy}]
 }
 proc gates_net {index} {
   lead_net clk_gates_ $index -10.0
@@ -204,7 +244,8 @@ foreach iterm $sinks {
   }
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL"} {
-    if {[$gated getNet] ne "NULL" && [[$gated getNet] getITermCount] > $clock_fanout + 1} {
+    if {[$gated getNet] ne "NULL" && ([[$gated getNet] getITermCount] > $clock_fanout + 1 ||
+      [dict exists $spread [$inst getName]])} {
       $iterm connect [early_net $index]
     } else {
       $iterm connect [gates_net $index]
@@ -237,11 +278,6 @@ for {set index 0} {$index < $tap_count} {incr index} {
 foreach net [dict values $channels] {
   lappend tree_nets [$net getName]
 }
-dict for {name net} $lead {
-  if {[string match clk_gates_* $name]} {
-    lappend tree_nets [$net getName]
-  }
-}
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
@@ -254,6 +290,19 @@ set_max_fanout $clock_fanout [current_design]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_fanout -max_skew $clock_max_skew \
   -max_slew $clock_max_slew
+
+# Build the narrow gates' trees last, of buffers only, so that every gate's own branch below it is
+# known when its clock is balanced. Sized by their light loads, these trees came out of inverters
+# of size 1 and 2 with edges of up to 0.4 ns, which spread the gates' clocks by 0.2 ns in an eighth.
+set gate_trees {}
+dict for {name net} $lead {
+  if {[string match clk_gates_* $name]} {
+    lappend gate_trees [$net getName]
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gate_trees -buf_list $clock_gate_tree_cells -sink_clustering_size $clock_fanout \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # Pull the buffers of each channel's tree into the channel's fence, and legalize them there.
 dict for {name net} $channels {

@@ -91,12 +91,20 @@ set clock_fanout 8
 set clock_max_skew 0.15
 set clock_max_slew 0.22
 
-# Pad a branch below the taps one buffer at a time while it is a whole pad stage (about 0.1 ns at
-# the slow corner) early. Estimated wires misjudge one tree against another by up to 0.1 ns,
-# so a finer step overshoots.
+# A narrow gate drives its registers without a buffer only while every one lies within about 100
+# um of the gate. A gate on a wider bank gets a buffer level or more below it, so it hangs ahead of
+# its tap with the wide gates.
+set clock_gate_reach 100.0
+set clock_gate_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Pad a branch below the taps one buffer at a time while it is more than half a pad stage (about
+# 0.1 ns at the slow corner) early, so that each branch ends within half a stage of the target.
+# Estimated wires misjudge one tree against another by up to 0.1 ns, so a finer pad overshoots.
+# A gate alone on its eighth's gate net has no tree above it and starts about 0.6 ns early, so
+# the last round that pads is the sixth.
 set clock_pad_cell sg13g2_buf_16
-set clock_pad_threshold 0.10
-set clock_pad_rounds 5
+set clock_pad_threshold 0.05
+set clock_pad_rounds 7
 
 # Repair hold to 0.15 ns, because sign-off's extraction at the fast corner reads 60 to 75 ps less
 # hold slack at the SRAM inputs than the estimated wires that the repair works on.
