@@ -43,3 +43,4 @@ full10,2026-12-25,94afea8,whole sign-off (edec),0.489,0.000,0.089,0 in both pass
 full10_rev2,2026-12-25,94afea8,whole sign-off (edec_rev2),0.478,0.000,0.094,0 in both passes,0,1072855,SIGNOFF PASS with 30 checks (frozen logic and pins; clock slew 133 ps); power 37.480 mW; pin comparison 0 moved on N S W; pins equal release 1.0's
 release11,2026-12-25,94afea8,release sign-off of both revisions,0.489,0.000,0.089,,0,1069797,signoff run --release: edec SIGNOFF PASS (30 checks) and edec_rev2 SIGNOFF PASS (31) with every recorded figure within 2%
 views11,2026-12-25,f365cf2,hand-off views of both revisions,,,,,,,make views-all on full10's layouts: first a crash on the functional SDC (cell variable written as handles) then a missing clock in the shift SDC; both writer faults fixed; every view check passes
+skew1,2026-12-25,83a6de2,partial sign-off (clocks slack electrical power),0.408,0.000,0.091,0,,1076534,narrow gates centred on their banks and gate trees built last; clk skew 0.303 ns (clock report 0.269 at slow and 0.149 at fast); port skew 0.203 ns; clock slew 134.5 ps; power 40.47 mW
