@@ -87,6 +87,11 @@ def case_list():
         FrameKnobs(key=True, width=40, height=10, log2_parts=2, **ahead),
         FrameKnobs(key=False, width=40, height=10, log2_parts=2, **ahead),
     ])
+
+    # one skipped macroblock, the shortest frame, for the frame count of 255 and more
+    cases["count"] = dict(seed=1014, frames=[
+        FrameKnobs(key=True, width=1, height=1, log2_parts=0, skip_ratio=1.0, tokens_per_mb=0),
+    ])
     return cases
 
 
