@@ -124,6 +124,7 @@ layout: gds
 
 # second revision: the ECO on the first revision's routed layout
 include eco/rev2/rev2.mk
+include eco/frame_count/source.mk
 
 # pictures of the routed layout
 layout-picture: $(FLOW_DIR)/final.odb flow/layout_picture.tcl
