@@ -174,7 +174,7 @@ prefixes, because the timing budgets are attached to them.
      - 8
      - ``clk``
      - west
-     - frames closed, modulo 256
+     - frames completed, modulo 256
 
 The three streams follow the handshake of the AMBA AXI4-Stream Protocol
 Specification, section 2.2. The ``hdr`` port uses the same rules with
@@ -216,9 +216,9 @@ more than a factor of two to spare. The same length applies at power-up.
      - The input is cleared through the other domain and stays cleared until
        the ``clk`` side has left its reset.
      - Every ``clk`` register is reset. ``m_axis_tvalid``, ``hdr_valid`` and
-       every status output go to 0 at once. The frame in progress is lost
-       without an ``ABORTED`` record, as the output interfaces are themselves in
-       reset.
+       every status output go to 0 at once, also while a frame is being
+       aborted. The frame in progress is lost without an ``ABORTED`` record, as
+       the output interfaces are themselves in reset.
    * - ``fab_rst_n`` alone
      - Every ``fab_clk`` register is reset and the input stays cleared until
        the ``clk`` side has cleared its half of the stream input and the rings.
@@ -598,8 +598,9 @@ aborted:
 3. No other record of the frame follows. The coefficient records that the
    engines had not yet passed on are dropped, and none of them reaches
    ``m_axis`` while the frame is aborted.
-4. ``status_frames`` counts the frame when both ``ABORTED`` records have been
-   accepted, in either order, and ``status_busy`` then falls.
+4. ``status_busy`` falls when both ``ABORTED`` records have been accepted, in
+   either order. The frame is not counted on ``status_frames`` (see
+   `Status`_).
 
 The next record on ``m_axis`` after ``ABORTED`` belongs to the next frame. It is
 the first record of that frame's macroblock (0, 0), or that frame's own
@@ -629,11 +630,16 @@ Status
        partition count that differs from the configuration, a ring overflow
        and a decode error. Only ``rst_n`` clears it
    * - ``status_frames``
-     - incremented modulo 256 each time a frame is closed, completed or
-       aborted. Only ``rst_n`` clears it
+     - incremented modulo 256 each time a frame completes, which is when its
+       ``FRAME_END`` is accepted. An aborted frame leaves it unchanged. Only
+       ``rst_n`` clears it
 
 Every status output is 0 after ``rst_n``. An error detected on the ``fab_clk``
 side shows on ``status_error`` a few ``clk`` cycles later.
+
+``status_frames`` is the count of frames handed to reconstruction.
+Note that releases 1.0 and 1.1 also counted an aborted frame, once both of its
+``ABORTED`` records had been accepted.
 
 Ordering
 ========

@@ -156,6 +156,15 @@ every engine and the header decoder are done, asks the merge to close the
 frame, and counts the frame when ``FRAME_END`` has been accepted. Because the
 next frame starts only then, the update pass always runs with every engine idle.
 
+An aborted frame is not counted (Kettledrum-EDEC interface, section Status).
+Release 1.2 brings that rule by an ECO, because the RTL is frozen. Its RTL patch
+(``eco/frame_count/rtl.patch``) removes the increment of ``status_frames`` in
+the ``ABORTING`` state of ``edec_frame_ctrl`` and keeps the one in
+``WAIT_CLOSED``, so the layout can make the same change with spare cells.
+``make frame-count-source`` applies it and the testbench patch to copies of
+``rtl/`` and ``tb/`` in ``build/frame_count/src`` and writes the design
+description of those copies.
+
 Memories
 ========
 
@@ -727,7 +736,10 @@ The self-checking testbench runs these cases against the reference model.
        configuration packet, with the DMA running on
    * - ``reset_fab``
      - ``fab_rst_n`` alone in every cycle of a held output beat and of a
-       transfer between the clocks
+       transfer between the clocks. With the testbench patch of release 1.2 it
+       then aborts frames in ``WAIT_PROB``, ``SETTLE`` and ``RUN`` and at a
+       count of 255, and applies ``rst_n`` during an abort, each time checking
+       ``status_frames`` after the abort and after the next completed frame
    * - ``reset_both``
      - both resets at their minimum length from a random start state
 
