@@ -18,6 +18,10 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/lefs.tcl
 
 export SYNTH_DIR FLOW_DIR RTL_FILES
+
+# routed layouts that the own checks, pin files and views read: the bases, or others by override
+LAYOUT_DIR ?= $(FLOW_DIR)
+LAYOUT_REV2_DIR ?= $(REV2_DIR)
 export SYNTH_SDC := constraints/edec_synth.sdc
 
 # the fewest register bits that share an enable and get a clock gate
@@ -134,7 +138,10 @@ layout: gds
 
 # second revision: the ECO on the first revision's routed layout
 include eco/rev2/rev2.mk
+
+# release 1.2: the status count ECO, its sources patched in a copy and its layout on both bases
 include eco/frame_count/source.mk
+include eco/frame_count/eco.mk
 
 # pictures of the routed layout
 layout-picture: $(FLOW_DIR)/final.odb flow/layout_picture.tcl
@@ -285,7 +292,7 @@ formal-ring-demo: $(RING_COMMON)
 # own checks that sign-off does not make: four-state reset, scan shift, clock report
 .PHONY: four-state four-state-demo scan-shift scan-shift-demo clock-report clock-report-demo
 CHECK_DIR := $(BUILD)/checks
-SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 
 four-state: $(SYNTH_DIR)/edec.v
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.py --netlist $(SYNTH_DIR)/edec.v
@@ -320,8 +327,8 @@ scan-shift-demo: $(SCAN_NETLIST)
 
 # The final layout is read with its own extracted parasitics at both corners; estimates from the
 # placement put the port registers of the east end up to 0.16 ns later than extraction does.
-clock-report: $(FLOW_DIR)/final.odb
-	scripts/clock_report.sh $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.spef
+clock-report: $(LAYOUT_DIR)/final.odb
+	scripts/clock_report.sh $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.spef
 
 clock-report-demo: $(FLOW_DIR)/5_dplace.odb
 	@mkdir -p $(CHECK_DIR)/clock
@@ -332,13 +339,13 @@ clock-report-demo: $(FLOW_DIR)/5_dplace.odb
 .PHONY: spare-report spare-report-rev2 spare-report-demo
 SPARE_REPORT_DIR := $(CHECK_DIR)/spares
 
-spare-report: $(FLOW_DIR)/final.odb scripts/spare_report.tcl flow/spare_report.tcl
+spare-report: $(LAYOUT_DIR)/final.odb scripts/spare_report.tcl flow/spare_report.tcl
 	@mkdir -p $(SPARE_REPORT_DIR)
-	SPARE_DEF=$(FLOW_DIR)/final.def SPARE_REPORT=$(SPARE_REPORT_DIR)/edec.txt $(OPENROAD) scripts/spare_report.tcl
+	SPARE_DEF=$(LAYOUT_DIR)/final.def SPARE_REPORT=$(SPARE_REPORT_DIR)/edec.txt $(OPENROAD) scripts/spare_report.tcl
 
-spare-report-rev2: $(REV2_DIR)/final.odb scripts/spare_report.tcl flow/spare_report.tcl
+spare-report-rev2: $(LAYOUT_REV2_DIR)/final.odb scripts/spare_report.tcl flow/spare_report.tcl
 	@mkdir -p $(SPARE_REPORT_DIR)
-	SPARE_DEF=$(REV2_DIR)/final.def SPARE_REPORT=$(SPARE_REPORT_DIR)/edec_rev2.txt $(OPENROAD) scripts/spare_report.tcl
+	SPARE_DEF=$(LAYOUT_REV2_DIR)/final.def SPARE_REPORT=$(SPARE_REPORT_DIR)/edec_rev2.txt $(OPENROAD) scripts/spare_report.tcl
 
 # The placement from before the spares must fail the report.
 spare-report-demo: $(FLOW_DIR)/5_dplace.odb scripts/spare_report.tcl flow/spare_report.tcl
@@ -357,19 +364,19 @@ POWER_BREAKDOWN = scripts/power_breakdown.py $(POWER_LIBERTY:%=--liberty %)
 
 power-breakdown:
 	@mkdir -p $(CHECK_DIR)/power
-	$(POWER_BREAKDOWN) --instances $(BUILD)/signoff/edec/power/instances.tsv --netlist $(FLOW_DIR)/final.v \
+	$(POWER_BREAKDOWN) --instances $(BUILD)/signoff/edec/power/instances.tsv --netlist $(LAYOUT_DIR)/final.v \
 	  --json $(CHECK_DIR)/power/edec.json | tee $(CHECK_DIR)/power/edec.txt
 
 power-breakdown-rev2:
 	@mkdir -p $(CHECK_DIR)/power
-	$(POWER_BREAKDOWN) --instances $(BUILD)/signoff/edec_rev2/power/instances.tsv --netlist $(REV2_DIR)/final.v \
+	$(POWER_BREAKDOWN) --instances $(BUILD)/signoff/edec_rev2/power/instances.tsv --netlist $(LAYOUT_REV2_DIR)/final.v \
 	  --json $(CHECK_DIR)/power/edec_rev2.json | tee $(CHECK_DIR)/power/edec_rev2.txt
 
 # A power table that lacks its last rows must stop the breakdown.
 power-breakdown-demo:
 	@mkdir -p $(CHECK_DIR)/power
 	head -n -10 $(BUILD)/signoff/edec/power/instances.tsv > $(CHECK_DIR)/power/short.tsv
-	! $(POWER_BREAKDOWN) --instances $(CHECK_DIR)/power/short.tsv --netlist $(FLOW_DIR)/final.v > $(CHECK_DIR)/power/demo.log 2>&1
+	! $(POWER_BREAKDOWN) --instances $(CHECK_DIR)/power/short.tsv --netlist $(LAYOUT_DIR)/final.v > $(CHECK_DIR)/power/demo.log 2>&1
 	grep "have no power row" $(CHECK_DIR)/power/demo.log
 
 # Register census from the workload's activity, for clock gating. CENSUS_RECORD names the register
@@ -394,7 +401,7 @@ census-demo:
 # endpoints of each timing exception in both modes, on the final layout with its parasitics
 .PHONY: exception-endpoints exception-endpoints-demo
 EXCEPTION_DIR := $(CHECK_DIR)/exceptions
-EXCEPTION_RUN = EXCEPTION_LAYOUT=$(FLOW_DIR)/final.def EXCEPTION_SPEF=$(FLOW_DIR)/final.spef \
+EXCEPTION_RUN = EXCEPTION_LAYOUT=$(LAYOUT_DIR)/final.def EXCEPTION_SPEF=$(LAYOUT_DIR)/final.spef \
   $(OPENROAD) -threads 1 scripts/exception_endpoints.tcl
 
 exception-endpoints: scripts/exception_endpoints.tcl
@@ -436,24 +443,24 @@ own-checks: gds rev2-gds
 	$(MAKE) compare-pins compare-pins-release
 
 # outline, utilization, macros and pins of each final layout
-outline: $(FLOW_DIR)/final.odb scripts/check_floorplan.tcl
-	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_STAGE=final EAST_CUT=0 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORT_DIR)/check_final.txt
+outline: $(LAYOUT_DIR)/final.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_STAGE=final EAST_CUT=0 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/reports/check_final.txt
 
-outline-rev2: $(REV2_DIR)/final.odb scripts/check_floorplan.tcl
-	CHECK_DEF=$(REV2_DIR)/final.def CHECK_STAGE=final EAST_CUT=0.05 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REV2_DIR)/reports/check_final.txt
+outline-rev2: $(LAYOUT_REV2_DIR)/final.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(LAYOUT_REV2_DIR)/final.def CHECK_STAGE=final EAST_CUT=0.05 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_REV2_DIR)/reports/check_final.txt
 
 # The second revision keeps the first one's chains, so it is shifted by the same description.
-scan-shift-rev2: $(REV2_DIR)/final.odb
-	scripts/scan_shift.py --netlist $(REV2_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv --build $(CHECK_DIR)/scan_shift_rev2
+scan-shift-rev2: $(LAYOUT_REV2_DIR)/final.odb
+	scripts/scan_shift.py --netlist $(LAYOUT_REV2_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv --build $(CHECK_DIR)/scan_shift_rev2
 
-clock-report-rev2: $(REV2_DIR)/final.odb
-	scripts/clock_report.sh -out $(CHECK_DIR)/clock_rev2 $(REV2_DIR)/final.def $(REV2_DIR)/final.spef $(REV2_DIR)/final.spef
+clock-report-rev2: $(LAYOUT_REV2_DIR)/final.odb
+	scripts/clock_report.sh -out $(CHECK_DIR)/clock_rev2 $(LAYOUT_REV2_DIR)/final.def $(LAYOUT_REV2_DIR)/final.spef $(LAYOUT_REV2_DIR)/final.spef
 
 # hand-off views of a routed revision: the abstract and each corner's model in sessions of their own,
 # then parasitics, reports and stand-alone constraints for each mode and corner in the open timer
 .PHONY: views views-all views-demo
 VIEW_NAME ?= edec
-VIEW_FLOW_DIR ?= $(FLOW_DIR)
+VIEW_FLOW_DIR ?= $(LAYOUT_DIR)
 VIEWS_DIR := $(BUILD)/views/$(VIEW_NAME)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
@@ -502,7 +509,7 @@ views: $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_
 # not FLOW_DIR, so that the first revision's flow rules never rebuild into it.
 views-all: pins pins-rev2
 	$(MAKE) views PINS_REQUIRED=1
-	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(BUILD)/rev2/flow VIEW_NAME=edec_rev2
+	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(LAYOUT_REV2_DIR) VIEW_NAME=edec_rev2
 
 # Show the constraint check failing on a copy of the functional slow SDC with one crossing's
 # cells misnamed and one reset hold exception left out.
@@ -536,13 +543,13 @@ PINS_FIRST ?= pins/edec.pins.csv
 PINS_SECOND ?= pins/edec_rev2.pins.csv
 PINS_CHECK_DIR = $(BUILD)/checks/pins
 
-pins: $(FLOW_DIR)/final.odb scripts/write_pins.tcl
+pins: $(LAYOUT_DIR)/final.odb scripts/write_pins.tcl
 	@mkdir -p $(PINS_CHECK_DIR)
-	PINS_DB=$(FLOW_DIR)/final.odb PINS_FILE=$(PINS_FIRST) $(PLACE_AND_ROUTE) scripts/write_pins.tcl 2>&1 | tee $(PINS_CHECK_DIR)/pins.log
+	PINS_DB=$(LAYOUT_DIR)/final.odb PINS_FILE=$(PINS_FIRST) $(PLACE_AND_ROUTE) scripts/write_pins.tcl 2>&1 | tee $(PINS_CHECK_DIR)/pins.log
 
-pins-rev2: $(REV2_DIR)/final.odb scripts/write_pins.tcl
+pins-rev2: $(LAYOUT_REV2_DIR)/final.odb scripts/write_pins.tcl
 	@mkdir -p $(PINS_CHECK_DIR)
-	PINS_DB=$(REV2_DIR)/final.odb PINS_FILE=$(PINS_SECOND) $(PLACE_AND_ROUTE) scripts/write_pins.tcl 2>&1 | tee $(PINS_CHECK_DIR)/pins_rev2.log
+	PINS_DB=$(LAYOUT_REV2_DIR)/final.odb PINS_FILE=$(PINS_SECOND) $(PLACE_AND_ROUTE) scripts/write_pins.tcl 2>&1 | tee $(PINS_CHECK_DIR)/pins_rev2.log
 
 compare-pins: scripts/compare_pins.py
 	@mkdir -p $(PINS_CHECK_DIR)
