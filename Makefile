@@ -178,7 +178,7 @@ equivalence: $(FLOW_DIR)/5_dplace.odb
 # constraints and taps of the placed layout, by sign-off
 EARLY_DEF ?= $(FLOW_DIR)/4_gplace.def
 
-early: $(FLOW_DIR)/4_gplace.odb
+early: $(FLOW_DIR)/4_gplace.odb $(FRAME_COUNT_DIR)/design.json
 	$(EARLY_SIGNOFF) $(EARLY_DEF)
 
 # landing checks of the flow: synthesis to placement, the floorplan check, equivalence, early sign-off
@@ -203,10 +203,10 @@ model-check:
 	python3 model/check.py
 
 # testbench, coverage and mutants, by sign-off
-bench:
+bench: $(FRAME_COUNT_DIR)/design.json
 	signoff run signoff/edec.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: $(FRAME_COUNT_DIR)/design.json
 	signoff run signoff/edec.toml --only coverage,mutants --out $(BUILD)/signoff/mutants
 
 # landing checks: the README's test command
@@ -294,8 +294,13 @@ formal-ring-demo: $(RING_COMMON)
 CHECK_DIR := $(BUILD)/checks
 SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 
-four-state: $(SYNTH_DIR)/edec.v
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.py --netlist $(SYNTH_DIR)/edec.v
+# the synthesized netlist and the RTL under the reset check: the frozen ones, or others by override
+FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/edec.v
+FOUR_STATE_SOURCES ?=
+
+four-state: $(FOUR_STATE_NETLIST)
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.py --netlist $(FOUR_STATE_NETLIST) \
+	  $(if $(FOUR_STATE_SOURCES),--source-root $(FOUR_STATE_SOURCES))
 
 four-state-demo: $(SYNTH_DIR)/edec.v
 	scripts/four_state.py tie-reset --output status_error $(SYNTH_DIR)/edec.v $(CHECK_DIR)/four_state/tied_reset.v
@@ -306,13 +311,17 @@ four-state-demo: $(SYNTH_DIR)/edec.v
 .PHONY: bench-four-state bench-four-state-demo
 BENCH_FOUR_STATE_DIR := $(CHECK_DIR)/bench_four_state
 
-bench-four-state:
-	BENCH_FOUR_STATE_SIM="$(BENCH_FOUR_STATE_SIM)" scripts/bench_four_state.py --build $(BENCH_FOUR_STATE_DIR) --test all
+# The bench and RTL of the release: the frozen sources with the status count ECO's patches.
+BENCH_DESIGN ?= $(FRAME_COUNT_DIR)/design.json
+
+bench-four-state: $(BENCH_DESIGN)
+	BENCH_FOUR_STATE_SIM="$(BENCH_FOUR_STATE_SIM)" scripts/bench_four_state.py --design $(BENCH_DESIGN) \
+	  --build $(BENCH_FOUR_STATE_DIR) --test all
 
 # The two-state bench passes this mutant, because its simulator wraps the out-of-range select.
-bench-four-state-demo:
+bench-four-state-demo: $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_FOUR_STATE_DIR)
-	! BENCH_FOUR_STATE_SIM="$(BENCH_FOUR_STATE_SIM)" scripts/bench_four_state.py --build $(BENCH_FOUR_STATE_DIR) \
+	! BENCH_FOUR_STATE_SIM="$(BENCH_FOUR_STATE_SIM)" scripts/bench_four_state.py --design $(BENCH_DESIGN) --build $(BENCH_FOUR_STATE_DIR) \
 	  --test tokens --patch tests/cases/mutants/token_select.patch > $(BENCH_FOUR_STATE_DIR)/demo.log 2>&1
 	grep -E "^FAIL +tokens .*bench check failed: " $(BENCH_FOUR_STATE_DIR)/demo.log
 	@echo "bench-four-state-demo: the bench failed on the mutated token select, as it must"
@@ -428,15 +437,17 @@ exception-endpoints-demo: scripts/exception_endpoints.tcl
 .PHONY: signoff signoff-edec signoff-edec_rev2 own-checks outline outline-rev2 scan-shift-rev2 clock-report-rev2
 SIGNOFF_FLAGS ?=
 
-signoff: gds rev2-gds
-	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2; status=$$?; $(MAKE) own-checks && exit $$status
+signoff: frame-count
+	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2; status=$$?; \
+	  $(MAKE) own-checks frame-count-masks LAYOUT_DIR=$(FRAME_COUNT_EDEC) LAYOUT_REV2_DIR=$(FRAME_COUNT_REV2) \
+	    FOUR_STATE_NETLIST=$(FRAME_COUNT_SYNTH)/edec.v FOUR_STATE_SOURCES=$(FRAME_COUNT_SRC) && exit $$status
 
 signoff-edec signoff-edec_rev2: signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff/$*.log; exit $$status
 
-own-checks: gds rev2-gds
+own-checks: $(LAYOUT_DIR)/final.gds $(LAYOUT_REV2_DIR)/final.gds
 	$(MAKE) -k four-state scan-shift clock-report outline scan-shift-rev2 clock-report-rev2 outline-rev2 \
 	  power-breakdown power-breakdown-rev2 spare-report spare-report-rev2
 	$(MAKE) pins pins-rev2

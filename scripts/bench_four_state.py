@@ -73,8 +73,10 @@ def patched_copy(patch, folder, files):
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(ROOT / name, target)
 
-    # apply the patch to the copy only
-    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(folder), "-i", str(patch)],
+    # Apply the patch to the copy only. Patches name files as rtl/NAME, so they apply where the copy
+    # holds the RTL folder, also when the design description lists an ECO's patched copy.
+    root = folder / Path(os.path.commonpath(files)).parent
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(root), "-i", str(patch)],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     for line in result.stdout.splitlines():
         say(f"patch: {line}")
@@ -168,6 +170,7 @@ def main():
     parser = argparse.ArgumentParser(description="runs of the sign-off bench in the four-state simulator")
     parser.add_argument("--test", action="append", default=[],
                         help=f"bench entry of design.json by its +test=, or all (repeatable, default {' '.join(DEFAULT_TESTS)})")
+    parser.add_argument("--design", default="design.json", help="design description that names the RTL and bench")
     parser.add_argument("--patch", help="patch applied to a copy of the RTL, which is then simulated instead")
     parser.add_argument("--build", default="build/checks/bench_four_state", help="folder for lists, logs and the copy")
     parser.add_argument("--timeout", type=float, default=300.0, help="seconds allowed for each run")
@@ -182,7 +185,12 @@ def main():
         say(f"the four-state simulator {command[0]} is not installed")
         return 1
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design_path = ROOT / arguments.design
+    if not design_path.is_file():
+        say(f"missing design description {arguments.design}")
+        return 1
+    design = json.loads(design_path.read_text())
+    say(f"design description {arguments.design}")
     build_dir = (ROOT / arguments.build).resolve()
     build_dir.mkdir(parents=True, exist_ok=True)
     runs = bench_plusargs(design, arguments.test or list(DEFAULT_TESTS))

@@ -1,15 +1,21 @@
-# Sign-off configuration of edec, first revision
+# Sign-off configuration of edec, first revision: release 1.2, the status count ECO on the base layout
 include = ["signoff/edec.limits.toml", "signoff/edec_common.toml"]
-design = "design.json"
+design = "build/frame_count/design.json"
 
 [files]
-synth = "build/synth/edec.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/frame_count/synth/edec.v"
+def = "build/frame_count/edec/final.def"
+gds = "build/frame_count/edec/final.gds"
 
+# The ECO changes wires and vias alone: the base layers, every cell's place, the clock tree, the
+# ports, the pins and the outline are the routed base's, which make rebuilds from the frozen RTL.
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # Release 1.1 recovers power by clock gating: at most 44.7 mW at the workload, 30% below release 1.0's
-# 63.8 mW, with no more cell area and no more synthesized cells than release 1.0 had.
+# 63.8 mW, with no more cell area and no more synthesized cells than release 1.0 had. Release 1.2
+# keeps these goals with its spare cells counted.
 [[goal]]
 figure = "power_mw"
 max = 44.7
