@@ -143,10 +143,12 @@ include eco/rev2/rev2.mk
 include eco/frame_count/source.mk
 include eco/frame_count/eco.mk
 
-# pictures of the routed layout
-layout-picture: $(FLOW_DIR)/final.odb flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl 2>&1 | tee $(LOG_DIR)/layout_picture.log
-	convert $(REPORT_DIR)/final.png -resize 1400x -colors 16 PNG8:doc/layout.png
+# picture of the routed layout, with the spare clusters marked
+layout-picture: $(LAYOUT_DIR)/final.odb flow/layout_picture.tcl scripts/mark_spares.py spare-report
+	FLOW_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl 2>&1 | tee $(LAYOUT_DIR)/reports/layout_picture.log
+	scripts/mark_spares.py --clusters $(SPARE_REPORT_DIR)/edec.tsv --die 4233.6 1058.4 \
+	  $(LAYOUT_DIR)/reports/final.png $(LAYOUT_DIR)/reports/final_spares.png
+	convert $(LAYOUT_DIR)/reports/final_spares.png -resize 1400x -colors 16 PNG8:doc/layout.png
 
 # layout pictures from the placed DEF
 picture: $(FLOW_DIR)/5_dplace.odb flow/picture.tcl

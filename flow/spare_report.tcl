@@ -46,6 +46,8 @@ proc report_spares {report_file} {
     error "spares: the layout holds no spare cluster"
   }
   set centres {}
+  set centre_file [open [file rootname $report_file].tsv w]
+  puts $centre_file "cluster\tx_um\ty_um\tcells"
   set by_type {}
   set masters {}
   set area 0.0
@@ -53,6 +55,7 @@ proc report_spares {report_file} {
     set x [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 1}]] / [llength $cells]}]
     set y [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 2}]] / [llength $cells]}]
     lappend centres [list $x $y]
+    puts $centre_file [format "%s\t%.2f\t%.2f\t%d" $cluster $x $y [llength $cells]]
     set region [expr {$y > $band_top ? "north row" : ($y >= $band_bottom ? "band" : "south row")}]
     foreach channel $channels {
       lassign $channel x0 y0 x1 y1
@@ -68,6 +71,7 @@ proc report_spares {report_file} {
     }
   }
 
+  close $centre_file
   set report [open $report_file w]
   set regions {band channel "north row" "south row"}
   puts $report [format "%-22s %8s %8s %10s %10s %8s" cell {*}$regions all]

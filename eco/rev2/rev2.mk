@@ -32,8 +32,10 @@ rev2-finish: $(REV2_DIR)/final.odb
 rev2-gds: $(REV2_DIR)/final.gds
 rev2: rev2-gds
 
-# picture of the routed second revision, at the first revision's scale
+# picture of the routed second revision with its spare clusters marked, at the first revision's scale
 .PHONY: layout-picture-rev2
-layout-picture-rev2: $(REV2_DIR)/final.odb flow/layout_picture.tcl
-	FLOW_DIR=$(REV2_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl 2>&1 | tee $(REV2_LOGS)/layout_picture.log
-	convert $(REV2_DIR)/reports/final.png -resize 1330x -colors 16 PNG8:doc/layout_rev2.png
+layout-picture-rev2: $(LAYOUT_REV2_DIR)/final.odb flow/layout_picture.tcl scripts/mark_spares.py spare-report-rev2
+	FLOW_DIR=$(LAYOUT_REV2_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl 2>&1 | tee $(LAYOUT_REV2_DIR)/reports/layout_picture.log
+	scripts/mark_spares.py --clusters $(SPARE_REPORT_DIR)/edec_rev2.tsv --die 4021.92 1058.4 \
+	  $(LAYOUT_REV2_DIR)/reports/final.png $(LAYOUT_REV2_DIR)/reports/final_spares.png
+	convert $(LAYOUT_REV2_DIR)/reports/final_spares.png -resize 1330x -colors 16 PNG8:doc/layout_rev2.png
