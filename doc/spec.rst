@@ -499,6 +499,88 @@ of them with 75,000 µm². The second revision is made by an ECO on the first
 revision's routed layout, which places them again inside the smaller core
 (the design guide of the ECO, in ``eco/rev2``, gives its steps).
 
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a logic change after the masks are
+made needs new metal and via masks only. A cluster holds one of each of these
+cells, all of types that the logic already uses, with its own tie cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cells
+     - Use
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``, ``sg13g2_buf_8``
+     - inversion, and a strong buffer to drive a changed net across a region
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_nor2b_1``
+     - two-input terms, one with an inverted input to mask an enable
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_2``
+     - and-or and or-and terms, a compare or a toggle, a select
+   * - ``sg13g2_dlygate4sd3_1``
+     - hold repair of a changed path
+   * - ``sg13g2_sdfrbpq_1``
+     - one register of the design's own scan type with reset
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - the cluster's constants
+
+The clusters stand on a staggered grid of 200 µm pitch with five rows: one
+through the south row of macros, three through the band at a sixth, a half and
+five sixths of its height, and one through the north row. A grid point on a
+macro moves just beyond the macro's edge into the free strip, points in the
+outlets are dropped, and each probability channel gets two clusters of its own
+at its quarters instead. The grid puts every register within 146 µm of a
+cluster's centre (median 73 µm), so a changed net needs no more than about
+150 µm of new wire to reach a spare. The first revision has 99 clusters, 1,584
+cells and 22,633 µm², 2.1% of the other standard cells, with 71 clusters in the
+band, 8 in the channels, 13 in the north row and 7 in the south row (run record
+spares1).
+
+The flow places the spares after the clock tree and its repairs, so that no
+repair uses or moves them. Every other cell is locked while the spares are
+legalized into free sites near their points, and no spare stands in an outlet.
+Their inputs are tied to the cluster's ties, their outputs are left open, and
+they and their tie nets are held from resizing and removal. A tree builder
+that finds a held register on a clock net stops, so the spare register's clock
+pin is tied low instead of hanging on the tree. Its data, scan input and scan
+enable are tied low and its reset high, so it is on no scan chain and holds its
+state. The own clock report, the census and the scan checks leave the spares
+out. To clock a spare register, connect its clock pin to a leaf net of the tree
+in its region that has fewer than eight loads, or to a spare ``sg13g2_buf_8``
+driven from such a net, and connect its reset to the reset net of its
+neighbours. That adds a sink to the tree, which the ECO's sign-off must then
+allow, and its arrival must be checked against the registers it talks to.
+
+In the second revision the clusters keep the places that they have in the first
+one while the cut pulls the strip's cells in around them. The five clusters
+whose centres lie east of the new core's edge (``spare_c94`` to ``spare_c98``)
+are taken out, and the two that only reach past it move west as a whole until
+they fit (``spare_c91`` and ``spare_c93``). The second revision has 94 clusters,
+and every register again lies within 146 µm of one.
+
+Changes after the freeze
+------------------------
+
+The RTL, testbench and flow scripts stay as they are frozen, and ``make``
+rebuilds both revisions' routed bases from them. A functional change after the
+freeze is a patch of the RTL and of the testbench in ``eco/``, which ``make``
+applies to a copy, and a list of pin changes on each revision's routed base.
+The copy is synthesized by the flow's own script as the reference of the
+equivalence check, and its fan-in cones of the changed registers are compared
+with the base's to find the change. The list names which spare cells a change
+takes, which pins it disconnects, and which nets it connects them to. A
+scripted stage applies it to the routed base and routes only the changed nets
+again, on Metal1 to Metal5. It adds, removes, moves and resizes no cell, so a
+diode for an antenna is not available, and an antenna on a changed net must be
+mended by its layers. The sign-off configuration of each revision then holds
+the layout to its base's base layers, placement, tree, ports, pins and outline,
+and a layer comparison of the two GDS files lists the masks that change.
+
+The change of release 1.2 makes ``status_frames`` count only frames that close
+with ``FRAME_END`` (Kettledrum-EDEC interface, Status). It is in
+``eco/frame_count``.
+
 Power grid
 ==========
 
@@ -524,16 +606,20 @@ on about 2 ns of insertion delay (estimate).
 
 The clock gates and the ``u_prob_lo`` channels take the clock from the trunk one
 stage ahead of their tap, because a gate adds its own delay and the channel
-trees spread wider than a tap's. The narrow gates that synthesis infers hang on a buffer of their own beside
-the tap with a tree below it. Most of them lie in the east half, under the
-header decoder (none to 291 in an eighth of the length). Once the trees are
-built, every branch that arrives more than 0.1 ns before the latest tap tree,
-or before the median narrow gate where that is later, gets a buffer at its
-root, in up to four rounds. Branches that are still early after the fourth
-round, and the late tail of the narrow gates, are left as they are (the clock
-tree log prints every branch of the last round). Release 1.0 had about 3 ns of insertion delay and 0.3 ns of skew over
-all ``clk`` pins (run records timing1 and full5). The gated layout of release
-1.1 has about 3 ns of insertion and 0.5 ns of skew (run record gating1).
+trees spread wider than a tap's. Each narrow gate that synthesis infers is
+first moved to the centre of its registers, so that it drives them without a
+buffer level where they lie close together. A gate whose registers reach more
+than 100 µm from that centre hangs on a trunk buffer beside the tap with the
+slot gates, at most eight loads to a buffer. The other narrow gates hang on a
+buffer of their own beside the tap, and the tree above them is built last, of
+buffers only, once the branches below every gate stand, so that each gate is
+balanced with its registers' branch. Every branch that then arrives more than
+half a pad stage (0.05 ns) before the latest tap tree, or before the median
+narrow gate where that is later, gets a buffer at its root, in up to six rounds.
+Release 1.0 had about 3 ns of insertion delay and 0.44 ns of skew over all
+``clk`` registers, and release 1.1 about 3 ns and 0.68 ns, set by narrow gates
+that stood far from their banks (run records full5, full10 and skew1). Release
+1.2 has about 3 ns and 0.3 ns.
 
 The reason is the port registers. They stand near x ≈ 100 µm (status), near the
 south pin gap (``m_axis``) and near the east edge (``hdr``). The sign-off holds
@@ -671,8 +757,11 @@ bits into an ``sg13g2_slgcp_1`` gate where it can time the enable. Two bits is t
 needs less area than the enable multiplexers it replaces, and power alone pays
 for a gate on one bit at any enable share below about 0.6. A bank wider than
 the gate can drive is split over several gates, and a register whose enable
-arrives late in the cycle keeps its multiplexer. Release 1.1 has 1,088 inferred
-gates for 5,662 bits, beside the eight gates of the engines' partition slots.
+arrives late in the cycle keeps its multiplexer. The merge's output and skid
+registers load in 98% of the cycles, where a gate costs more than the
+multiplexers it saves, so they keep their multiplexers too. Release 1.2 has
+1,066 inferred gates for 5,531 bits, beside the eight gates of the engines'
+partition slots (release 1.1: 1,088 for 5,662).
 Synthesis leaves every ``fab_clk`` register, the stream input's FIFO words and
 configuration, the frame configuration and the staging pointers on their
 multiplexers, although the census shows that they would pay (about 5 mW in

@@ -39,6 +39,10 @@ Steps
    75,000 um2 of cells that lay in the removed strip then stand in the band beside it, and the
    density east of that point rises by a ninth (1 / 0.895) rather than all at once at the new
    edge. Cells below the band east of the south row are pulled towards the row's end instead.
+#. Hold the spare clusters where the first revision has them, so that their grid stays regular.
+   The clusters whose centres lie east of the new core's edge are taken out, and those that only
+   reach past it move west as a whole, on the sites, until they fit
+   (``build/rev2/flow/reports/6_eco_spares.txt`` lists both).
 #. Keep each narrow clock gate's bank together. A bank with a register below the band, east of
    the south row, moves as a whole by the pull below the band at its mean position, and any other
    bank by its gate's own shift. The two pulls otherwise part a bank that straddles the top of
@@ -52,7 +56,9 @@ The first revision's global routing, detailed routing and finishing stages then 
 ``build/rev2/flow``. Setup repair at global routing is held to sizes and buffers in the same way
 (``KEEP_LOGIC=1``).
 
-``signoff/edec_rev2.toml`` signs the result off with the same limits as the first revision. Its
-``[frozen]`` table starts from the first revision's routed DEF and keeps the ports, the logic, the
-pin order and the pins, with the east pins as the one exception. ``make compare-pins`` compares the
+The base sign-off of release 1.2 (run base12, at commit 6b1bf7f) signed the result off with the
+same limits as the first revision. Its ``[frozen]`` table started from the first revision's routed
+DEF and kept the ports, the logic, the pin order and the pins, with the east pins as the one
+exception. From release 1.2 on, ``signoff/edec_rev2.toml`` signs off the status count ECO on this
+base (``eco/frame_count``), and the cut stays held by that base sign-off and by the pin comparison. ``make compare-pins`` compares the
 two pin files in ``pins/`` and fails on any kept pin or SRAM that moved.
