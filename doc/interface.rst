@@ -587,9 +587,11 @@ Aborted frames
 ==============
 
 A frame is in progress from the cycle in which the block takes its configuration
-until the merge has been asked to close it with ``FRAME_END``. If
-``fab_rst_n`` alone resets the input side during that time, the frame is
-aborted:
+until the merge has been asked to close it with ``FRAME_END``. The block asks
+for the close once every engine has finished the frame and the header output
+has handed over the frame's last record (``hdr_last`` accepted). If
+``fab_rst_n`` alone resets the input side during that time, up to and including
+the cycle in which the close would be asked for, the frame is aborted:
 
 1. Each output keeps the record it is offering until that record is accepted.
 2. Each output then sends exactly one ``ABORTED`` record, with ``hdr_last`` or
@@ -631,8 +633,10 @@ Status
        and a decode error. Only ``rst_n`` clears it
    * - ``status_frames``
      - incremented modulo 256 each time a frame completes, which is when its
-       ``FRAME_END`` is accepted. An aborted frame leaves it unchanged. Only
-       ``rst_n`` clears it
+       ``FRAME_END`` is accepted. An aborted frame leaves it unchanged. It
+       takes its new value one cycle before ``status_busy`` falls, so a read
+       that sees ``status_busy`` low also sees the count of the frame that has
+       just closed. Only ``rst_n`` clears it
 
 Every status output is 0 after ``rst_n``. An error detected on the ``fab_clk``
 side shows on ``status_error`` a few ``clk`` cycles later.

@@ -521,7 +521,8 @@ cells, all of types that the logic already uses, with its own tie cells:
    * - ``sg13g2_dlygate4sd3_1``
      - hold repair of a changed path
    * - ``sg13g2_sdfrbpq_1``
-     - one register of the design's own scan type with reset
+     - one register of the design's own scan type with reset, which 9,673 of
+       its 9,767 registers use
    * - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - the cluster's constants
 
@@ -530,9 +531,13 @@ through the south row of macros, three through the band at a sixth, a half and
 five sixths of its height, and one through the north row. A grid point on a
 macro moves just beyond the macro's edge into the free strip, points in the
 outlets are dropped, and each probability channel gets two clusters of its own
-at its quarters instead. The grid puts every register within 146 µm of a
-cluster's centre (median 73 µm), so a changed net needs no more than about
-150 µm of new wire to reach a spare. The first revision has 99 clusters, 1,584
+at its quarters instead. In both revisions' layouts the farthest register lies
+146 µm from a cluster's centre (median 73 µm), so a changed net needs no more
+than about 150 µm of new wire to reach a spare, and the spare stage fails if a
+register lies farther than 150 µm. That is a figure of the placed registers,
+not a bound over all free space. A point of the south row east of the
+engines, midway between grid points, lies up to about 180 µm from a cluster,
+and no register stands there. The first revision has 99 clusters, 1,584
 cells and 22,633 µm², 2.1% of the other standard cells, with 71 clusters in the
 band, 8 in the channels, 13 in the north row and 7 in the south row (run record
 spares1).
@@ -547,13 +552,22 @@ pin is tied low instead of hanging on the tree. Its data, scan input and scan
 enable are tied low and its reset high, so it is on no scan chain and holds its
 state. The own clock report, the census and the scan checks leave the spares
 out. To clock a spare register, connect its clock pin to a leaf net of the tree
-in its region that has fewer than eight loads, or to a spare ``sg13g2_buf_8``
-driven from such a net, and connect its reset to the reset net of its
-neighbours. That adds a sink to the tree, which the ECO's sign-off must then
-allow, and its arrival must be checked against the registers it talks to.
+in its region that has fewer than eight loads and no clock gate above it (or
+one whose gate's enable is the new register's own), or to a spare
+``sg13g2_buf_8`` driven from such a net, and connect its reset to the reset net
+of its neighbours. That adds a sink to the tree, which the ECO's sign-off must
+then allow. It also loads the net, so hold and setup must be checked again at
+every sink of that net, not only at the registers that the new one talks to. A
+spare register put to use must join a scan chain too: its scan enable goes to
+``scan_en`` and its scan input into a chain, and the chain description and the
+floorplan check, which fails a spare register whose scan pins are not tied, are
+updated with it. Each cluster's low tie drives 29 pins, which sign-off's
+electrical check passes (run base12).
 
-In the second revision the clusters keep the places that they have in the first
-one while the cut pulls the strip's cells in around them. The five clusters
+The spares carry no function, so they are outside the frozen netlist that the
+second revision must keep. In the second revision the clusters keep the places
+that they have in the first one while the cut pulls the strip's cells in around
+them. The five clusters
 whose centres lie east of the new core's edge (``spare_c94`` to ``spare_c98``)
 are taken out, and the two that only reach past it move west as a whole until
 they fit (``spare_c91`` and ``spare_c93``). The second revision has 94 clusters,
@@ -568,7 +582,8 @@ freeze is a patch of the RTL and of the testbench in ``eco/``, which ``make``
 applies to a copy, and a list of pin changes on each revision's routed base.
 The copy is synthesized by the flow's own script as the reference of the
 equivalence check, and its fan-in cones of the changed registers are compared
-with the base's to find the change. The list names which spare cells a change
+with the base's to find the change: the cone of each register's data pin and,
+where a clock gate loads the register, the cone of the gate's enable. The list names which spare cells a change
 takes, which pins it disconnects, and which nets it connects them to. A
 scripted stage applies it to the routed base and routes only the changed nets
 again, on Metal1 to Metal5. It adds, removes, moves and resizes no cell, so a
@@ -601,13 +616,16 @@ Clocking
 ``clk`` enters on the west edge and runs unloaded along the logic band to its
 centre, about 2,000 µm east. There it splits into two arms of equal length,
 east and west. The arms feed taps in the engine, front-end and header-decoder
-regions at matched delay, and the tree builder takes over below the taps. Plan
-on about 2 ns of insertion delay (estimate).
+regions at matched delay, and the tree builder takes over below the taps. The
+insertion delay is about 3 ns at the slow corner.
 
 The clock gates and the ``u_prob_lo`` channels take the clock from the trunk one
 stage ahead of their tap, because a gate adds its own delay and the channel
-trees spread wider than a tap's. Each narrow gate that synthesis infers is
-first moved to the centre of its registers, so that it drives them without a
+trees spread wider than a tap's. The narrow gates are those that synthesis
+infers, with 2 to 6 registers each. The wide ones are the eight gates of the
+engines' partition slots, with 44 registers each, which hang straight on a
+trunk buffer beside their tap. Each narrow gate is first moved to the centre of
+its registers, so that it drives them without a
 buffer level where they lie close together. A gate whose registers reach more
 than 100 µm from that centre hangs on a trunk buffer beside the tap with the
 slot gates, at most eight loads to a buffer. The other narrow gates hang on a
@@ -616,6 +634,9 @@ buffers only, once the branches below every gate stand, so that each gate is
 balanced with its registers' branch. Every branch that then arrives more than
 half a pad stage (0.05 ns) before the latest tap tree, or before the median
 narrow gate where that is later, gets a buffer at its root, in up to six rounds.
+The arrivals are the tree builder's estimates at the slow corner. Gates later
+than that target are not padded, so the skew is a result of the build and not
+a bound of the method. Sign-off's clock and hold checks bound it.
 Release 1.0 had about 3 ns of insertion delay and 0.44 ns of skew over all
 ``clk`` registers, and release 1.1 about 3 ns and 0.68 ns, set by narrow gates
 that stood far from their banks (run records full5, full10 and skew1). Release
@@ -758,8 +779,9 @@ needs less area than the enable multiplexers it replaces, and power alone pays
 for a gate on one bit at any enable share below about 0.6. A bank wider than
 the gate can drive is split over several gates, and a register whose enable
 arrives late in the cycle keeps its multiplexer. The merge's output and skid
-registers load in 98% of the cycles, where a gate costs more than the
-multiplexers it saves, so they keep their multiplexers too. Release 1.2 has
+registers load in 98% of the cycles, where a gate's own power (about 0.17 mW
+for the bank) is more than it saves in the flops, so they keep their
+multiplexers too, although their gates would take less area. Release 1.2 has
 1,066 inferred gates for 5,531 bits, beside the eight gates of the engines'
 partition slots (release 1.1: 1,088 for 5,662).
 Synthesis leaves every ``fab_clk`` register, the stream input's FIFO words and
@@ -769,9 +791,10 @@ all).
 
 A gate opens on the falling edge before the clock edge it passes, so its enable
 must arrive before the gate's own clock, which is earlier than its registers'
-clock by the gate's delay (about 0.4 ns). The gates whose enable comes straight
-from ``m_axis_tready`` or ``hdr_ready`` therefore leave those inputs about
-0.4 ns less of the cycle inside the block; the external budgets are unchanged. Synthesis keeps no gate behind an asynchronous reset
+clock by the gate's delay (about 0.4 ns). The 18 gates whose enable comes from
+``hdr_ready`` therefore leave that input about 0.4 ns less of the cycle inside
+the block. In release 1.2 no gate's enable comes from ``m_axis_tready``, since
+the merge's output bank keeps its multiplexers; the external budgets are unchanged. Synthesis keeps no gate behind an asynchronous reset
 that it cannot time, so it reads constraints of its own in which the reset and
 test pins are timed as static inputs. The functional and shift modes of layout
 and sign-off are unchanged.
