@@ -8,6 +8,11 @@ Findings 1 to 12 come from that review of the plan. Findings 13 to 16 come from
 a second review of the reset and DMA rules, made when those rules were fixed.
 Findings 17 to 20 come from a review of the clock gating of release 1.1 by a
 reviewer who had no part in it, who found no fault of high or medium severity.
+Findings 21 to 33 come from a review of the changes of release 1.2 (the clock
+tree's gate placement, the ungated merge bank, the spare cells and the status
+count change) by a reviewer who had no part in them and read only the
+requirements, the specification and the interface specification. It found no
+fault of high severity.
 Every fix is now part of the specification and the interface specification.
 
 Bench runs are named as in the specification (Scan and test). The two
@@ -177,10 +182,11 @@ resets.
        narrow gates' late tail (up to 3.66 ns against a target of 3.22 ns), which
        sets the 0.5 ns skew.
      - low
-     - The specification (Clocking) states what padding leaves. Sign-off's hold
-       and port-window checks bound the effect.
-     - clock tree log, clock report, sign-off ``slack`` and ``clocks``
-     - open, listed
+     - Release 1.2 moves each narrow gate to its registers' centre, hangs wide
+       banks on early trunk buffers, builds the gates' tree last and pads to
+       half a stage. The skew fell from 0.68 to 0.30 ns.
+     - runs skew1 and base12, sign-off ``clocks``
+     - closed in release 1.2
    * - 19
      - The plan put 100 to 300 narrow gates in each eighth of the length; the
        build hangs none to 291, most in the east half.
@@ -193,6 +199,115 @@ resets.
      - low
      - Run record gating1 holds the figures.
      - ``runs/gating1.rst``
+     - closed
+   * - 21
+     - The spare grid leaves points of the south row east of the engines up to
+       about 180 µm from a cluster, against the stated 146 µm.
+     - medium
+     - The specification gives 146 µm as the farthest placed register, not as a
+       bound over free space, and the spare stage fails on any register beyond
+       150 µm.
+     - spare stage and ``make spare-report`` in run base12
+     - closed
+   * - 22
+     - A spare register hung on a leaf net below a clock gate loads only when
+       that gate's enable is high, and its load moves the arrival of the net's
+       other sinks.
+     - medium
+     - The specification asks for an ungated leaf net, or a gate with the new
+       register's own enable, and for timing at every sink of that net.
+     - procedure for a later ECO
+     - closed
+   * - 23
+     - A spare register put to use would stay off the chains, and the scan
+       checks leave spares out.
+     - low
+     - The specification has the ECO put it on a chain, and the floorplan check
+       fails a spare register whose scan pins are not tied.
+     - ``make outline``
+     - closed
+   * - 24
+     - Each cluster's low tie drives 29 pins.
+     - low
+     - Sign-off's electrical check, which judges fanout, passes it.
+     - run base12, ``electrical``
+     - closed
+   * - 25
+     - The spare register's type was not named against the design's registers.
+     - low
+     - The specification names ``sg13g2_sdfrbpq_1``, which 9,673 of the 9,767
+       registers use.
+     - specification
+     - closed
+   * - 26
+     - Taking five spare clusters out in the second revision removes cells from
+       a netlist that must stay the same apart from buffering and sizing.
+     - medium
+     - The spares carry no function and lie outside the frozen netlist. The
+       second revision's frozen logic check against the first passes with them
+       taken out.
+     - run base12, ``frozen`` of ``edec_rev2``
+     - closed
+   * - 27
+     - A change that alters only a clock gate's enable would leave the data
+       cones equal, so a comparison of those alone finds nothing.
+     - medium
+     - The cone comparison follows each register's clock to its gate and
+       compares the gate's enable cone too. The counter of release 1.2 has no
+       gate.
+     - ``make frame-count-cones``
+     - closed
+   * - 28
+     - The count of a frame whose abort comes in the cycle of the close request
+       was not defined.
+     - medium
+     - The interface specification states that a reset up to and including
+       that cycle aborts the frame, and a later one lets it finish.
+     - ``reset_fab`` (held-beat sweep on both outputs, with the status follow
+       check)
+     - closed
+   * - 29
+     - Firmware that reads ``status_frames`` as ``status_busy`` falls could see
+       the old count.
+     - medium
+     - The interface specification states that the count changes one cycle
+       before ``status_busy`` falls. A new bench check fails a run where the
+       count is not final when ``status_busy`` falls.
+     - every bench run (it failed all twelve on a copy that counts two cycles
+       late)
+     - closed
+   * - 30
+     - Whether the close waits for ``hdr_last`` was not stated.
+     - low
+     - The interface specification states that the close request waits for the
+       header output's last record to be accepted.
+     - ``backpressure``
+     - closed
+   * - 31
+     - The classes of clock gates and where each hangs on the trunk were not
+       defined.
+     - medium
+     - The specification defines narrow (inferred, 2 to 6 registers) and wide
+       (partition slots, 44 registers) gates and the trunk buffers of each.
+     - clock tree log
+     - closed
+   * - 32
+     - Gates later than the padding target are never padded, and the plan still
+       gave 2 ns of insertion against 3 ns built.
+     - low
+     - The specification states the padding target, its corner and that the
+       skew is a result of the build, which sign-off's clock and hold checks
+       bound, and gives 3 ns.
+     - sign-off ``clocks`` and ``slack``
+     - closed
+   * - 33
+     - With the merge's output bank ungated, the plan still named
+       ``m_axis_tready`` among the inputs that feed gate enables, and gave area
+       as the reason.
+     - low
+     - The specification names the 18 gates fed from ``hdr_ready`` and gives
+       power as the reason.
+     - specification
      - closed
 
 The bench rows pass in all twelve bench runs under the sign-off command, with
