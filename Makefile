@@ -518,11 +518,12 @@ views: $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_
 	if [ -f $(VIEW_PINS) ]; then cp $(VIEW_PINS) $(VIEWS_DIR)/; else echo "views: no $(VIEW_PINS), so the views hold no pin file"; fi
 	DEF=$(VIEW_FLOW_DIR)/final.def $(OPENROAD) flow/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/check.log
 
-# Both revisions, each with its pin file. The second names its layout folder in VIEW_FLOW_DIR,
-# not FLOW_DIR, so that the first revision's flow rules never rebuild into it.
-views-all: pins pins-rev2
-	$(MAKE) views PINS_REQUIRED=1
-	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(LAYOUT_REV2_DIR) VIEW_NAME=edec_rev2
+# Both revisions of the release, the status count ECO's layouts, each with its pin file. Each names
+# its layout folder in VIEW_FLOW_DIR, not FLOW_DIR, so that the flow rules never rebuild into it.
+views-all: pins pins-rev2 $(FRAME_COUNT_SYNTH)/edec.v
+	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(FRAME_COUNT_EDEC) SYNTH_NETLIST=$(FRAME_COUNT_SYNTH)/edec.v
+	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(FRAME_COUNT_REV2) SYNTH_NETLIST=$(FRAME_COUNT_SYNTH)/edec.v \
+	  VIEW_NAME=edec_rev2
 
 # Show the constraint check failing on a copy of the functional slow SDC with one crossing's
 # cells misnamed and one reset hold exception left out.
