@@ -569,12 +569,13 @@ compare-pins: scripts/compare_pins.py
 	@mkdir -p $(PINS_CHECK_DIR)
 	scripts/compare_pins.py $(PINS_FIRST) $(PINS_SECOND) 2>&1 | tee $(PINS_CHECK_DIR)/compare.txt
 
-# Each revision's pins and macros against its pin file of release 1.0 (commit e49469c), line by line.
+# Each revision's pins and macros against its pin file of release 1.0 (commit e49469c), line by line;
+# the comment lines, which name the layout that the file was written from, are left out.
 .PHONY: compare-pins-release compare-pins-release-demo
 PINS_RELEASE ?= e49469c
 define compare_release
 	git show $(PINS_RELEASE):$(1) > $(PINS_CHECK_DIR)/release/$(notdir $(1))
-	diff $(PINS_CHECK_DIR)/release/$(notdir $(1)) $(2) > $(PINS_CHECK_DIR)/release/$(notdir $(1)).diff \
+	diff <(grep -v '^#' $(PINS_CHECK_DIR)/release/$(notdir $(1))) <(grep -v '^#' $(2)) > $(PINS_CHECK_DIR)/release/$(notdir $(1)).diff \
 	  && echo "compare-pins-release: $(2) equals release 1.0's $(1), every port and macro" \
 	  || { echo "compare-pins-release: $(2) differs from release 1.0's $(1):"; \
 	       head -20 $(PINS_CHECK_DIR)/release/$(notdir $(1)).diff; exit 1; }
