@@ -44,3 +44,8 @@ full10_rev2,2026-12-25,94afea8,whole sign-off (edec_rev2),0.478,0.000,0.094,0 in
 release11,2026-12-25,94afea8,release sign-off of both revisions,0.489,0.000,0.089,,0,1069797,signoff run --release: edec SIGNOFF PASS (30 checks) and edec_rev2 SIGNOFF PASS (31) with every recorded figure within 2%
 views11,2026-12-25,f365cf2,hand-off views of both revisions,,,,,,,make views-all on full10's layouts: first a crash on the functional SDC (cell variable written as handles) then a missing clock in the shift SDC; both writer faults fixed; every view check passes
 skew1,2026-12-25,83a6de2,partial sign-off (clocks slack electrical power),0.408,0.000,0.091,0,,1076534,narrow gates centred on their banks and gate trees built last; clk skew 0.303 ns (clock report 0.269 at slow and 0.149 at fast); port skew 0.203 ns; clock slew 134.5 ps; power 40.47 mW
+spares1a,2026-12-25,2543e45,spare stage (first revision),,,,,,,grid rows stopped 25 um short of the east edge: 96 clusters; 61 registers beyond 150 um (up to 197.4 um); last points moved inside the edge: 99 clusters and 146.1 um
+spares1b,2026-12-25,2543e45,partial sign-off (structure placement equiv electrical slack),,,,,,,structure fails on 99 undriven spare clock pins (clock pins have their own type and were not tied); placement equiv electrical slack pass
+spares1c,2026-12-25,7e0331f,spare stage (second revision),,,,,,,clusters pulled with the cut: 312 registers beyond 150 um; held in place: 44 beyond; straddling clusters moved west and held: 94 clusters and 146.1 um
+base12,2026-12-25,6b1bf7f,whole sign-off (edec),0.381,0.000,0.064,0 in both passes,0,1109700,base of release 1.2: SIGNOFF PASS with 29 checks and every goal (power 40.65 mW); 99 spare clusters; clk skew 0.287 ns; own checks pass
+base12_rev2,2026-12-25,6b1bf7f,whole sign-off (edec_rev2),0.378,0.000,0.109,0 in both passes,0,1110337,base of release 1.2: SIGNOFF PASS with 30 checks (frozen logic and pins against the first revision with 5 spare clusters out); 94 clusters; 0 pins moved on N S W
