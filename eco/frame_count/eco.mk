@@ -48,6 +48,6 @@ $(FRAME_COUNT_REV2)/final.gds: $(FRAME_COUNT_REV2)/final.odb flow/gds.py
 frame-count: $(FRAME_COUNT_EDEC)/final.gds $(FRAME_COUNT_REV2)/final.gds $(FRAME_COUNT_SYNTH)/edec.v frame-count-cones
 
 # the masks that the patch changes, for each revision: metal and via layers alone
-frame-count-masks: $(FRAME_COUNT_EDEC)/final.gds $(FRAME_COUNT_REV2)/final.gds
+frame-count-masks: $(FLOW_DIR)/final.gds $(REV2_DIR)/final.gds $(FRAME_COUNT_EDEC)/final.gds $(FRAME_COUNT_REV2)/final.gds
 	$(MAKE) compare-masks BASE_GDS=$(FLOW_DIR)/final.gds ECO_GDS=$(FRAME_COUNT_EDEC)/final.gds MASKS_OUT=$(MASKS_DIR)/edec
 	$(MAKE) compare-masks BASE_GDS=$(REV2_DIR)/final.gds ECO_GDS=$(FRAME_COUNT_REV2)/final.gds MASKS_OUT=$(MASKS_DIR)/edec_rev2
