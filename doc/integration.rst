@@ -63,18 +63,20 @@ Connect them from the SoC's TopMetal2 grid, with vias on every strap.
 
 The specification allows a static IR drop of 3% of the supply on each rail,
 counted from the SoC's supply to the cells, so the block and the SoC share it.
-Sign-off measured 0.08% (0.93 mV at 1.2 V) inside the first revision of
-release 1.1, from its TopMetal1 pins to the cells, with the activity of the
-sustained workload (0.07% in release 1.0). The block therefore claims 0.5%
+Sign-off measured 0.07% (0.89 mV at 1.2 V) inside the first revision of
+release 1.2 (run eco12), from its TopMetal1 pins to the cells, with the
+activity of the sustained workload (0.08% in release 1.1 and 0.07% in
+release 1.0). The block therefore claims 0.5%
 (6 mV) of each rail, which leaves 2.5% (30 mV) to the SoC's grid and package
 down to the block's pins. The margin over the measured drop covers the second
 revision and workloads with more activity.
 
-The sustained workload draws 37.5 mW at the typical corner (1.2 V, 25 C) in
-release 1.1, against 63.8 mW in release 1.0, because synthesis gates the clock
-of every register bank that it can (the specification, Clock gating). Most of
-what is left is clock power: 19.6 mW in the flops and 15.4 mW in the clock
-tree and gates. Idle power was not measured. These figures rest on the
+The sustained workload draws 40.6 mW at the typical corner (1.2 V, 25 C) in
+release 1.2 (run eco12), against 37.5 mW in release 1.1 and 63.8 mW in release
+1.0. Synthesis gates the clock of every register bank that it can (the
+specification, Clock gating), and release 1.2 spends 3.2 mW of that saving on
+the clock tree that balances the gates. Most of the power is clock power:
+19.6 mW in the flops and 18.6 mW in the clock tree and gates. Idle power was not measured. These figures rest on the
 kit's typical Liberty and SRAM models, with activity from a simulation without
 cell delays, so glitch power is left out.
 
@@ -100,7 +102,7 @@ one. Both must run whenever either reset is asserted. The block's clock trees
 start at its ``clk`` and ``fab_clk`` pins. The mean clock arrival at the
 registers is about 3.1 ns at the slow corner, 2.0 ns at the typical one and
 1.4 ns at the fast one for ``clk``, and 0.7, 0.4 and 0.3 ns for ``fab_clk``
-(release 1.1; release 1.0 had 2.9, 1.9 and 1.3 ns for ``clk``).
+(releases 1.1 and 1.2; release 1.0 had 2.9, 1.9 and 1.3 ns for ``clk``).
 
 The port budgets outside the block are 4.5 ns each way on the north edge,
 3.3 ns on the south, 4.1 ns on the east, and 50% of the period on the west
@@ -259,6 +261,45 @@ SoC's wiring on three edges. Only the east connections move with the edge.
 The pin comparison between the two revisions comes with the hand-off and must
 show no moved pin on the north, south and west edges. Use each revision's own
 Liberty, SPEF and SDC, because buffering, sizing and the clock arrivals differ.
+
+Release 1.2
+===========
+
+Release 1.2 changes one behaviour at the ports: ``status_frames`` counts only
+the frames that close with ``FRAME_END``, and an aborted frame leaves it
+unchanged (interface specification, Status). Firmware that subtracted aborted
+frames from the count must stop doing so. Every other port, record and timing
+rule is unchanged.
+
+The change was made on metal alone, on base layers that were laid out again for
+this release with spare cells. Against release 1.1, redo these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - What changed
+   * - netlists
+     - the final netlists (``.v``, ``_pg.v``) and the functional netlist, which
+       is now synthesized from the changed RTL
+   * - SPEF
+     - every corner, since the base was laid out again
+   * - timing
+     - the Liberty models and the SDC of every mode and corner, with the new
+       clock arrivals
+   * - GDS
+     - the whole layout. Against the release's own base layers only the Metal2,
+       Via1, Via2 and Metal3 masks differ (``eco/frame_count``)
+   * - LEF
+     - no pin, shape or obstruction changed, and the LEF equals that of the base
+       layers. Against release 1.1 the antenna areas of the pins differ (841
+       lines), because the base was routed again
+   * - pin files
+     - unchanged: every pin of each revision equals release 1.0's
+
+The pin comparison between the revisions still shows no moved pin on the north,
+south and west edges.
 
 Duties of the neighbours
 ========================

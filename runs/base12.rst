@@ -58,7 +58,8 @@ The worst setup path is an engine's channel capture into its bool loop
 path a handoff write into ``u_handoff``'s SRAM (``sram_wr_data[3]``, +0.064 ns at the fast corner).
 The clock report on the extracted layouts gives 2.829, 2.917 and 3.070 ns (min, mean and max) for
 the ``clk`` registers of the first revision at the slow corner, a skew of 0.241 ns (0.238 in the
-second), and the worst path into a clock gate's enable has 1.183 ns of setup and 0.557 ns of hold.
+second), and the worst path into a clock gate's enable has 1.183 ns of setup at the slow corner and
+0.201 ns of hold at the fast one.
 Coverage (lines 99.1%, branches 98.3%) and mutants (90% and 95%) are those of the frozen bench.
 
 Not run

@@ -1,29 +1,29 @@
 name,figure,value
 edec,bench_cycles_per_mb,337
-edec,cell_area_um2,1.0698e+06
+edec,cell_area_um2,1.1097e+06
 edec,core_area_um2,4.36394e+06
 edec,die_area_um2,4.48084e+06
 edec,excepted_endpoints,628
 edec,exceptions,20
-edec,hold_slack_ns,0.08933
+edec,hold_slack_ns,0.063509
 edec,max_delays_ns,58.169
 edec,period_ns,8.169
-edec,power_mw,37.4944
-edec,setup_slack_ns,0.488768
-edec,synth_cells,40354
-edec,timed_endpoints,48250
-edec,wire_length_um,4.50851e+06
+edec,power_mw,40.6478
+edec,setup_slack_ns,0.381347
+edec,synth_cells,40546
+edec,timed_endpoints,48212
+edec,wire_length_um,4.54252e+06
 edec_rev2,bench_cycles_per_mb,337
-edec_rev2,cell_area_um2,1.07285e+06
+edec_rev2,cell_area_um2,1.11034e+06
 edec_rev2,core_area_um2,4.1447e+06
 edec_rev2,die_area_um2,4.2568e+06
 edec_rev2,excepted_endpoints,628
 edec_rev2,exceptions,20
-edec_rev2,hold_slack_ns,0.094272
+edec_rev2,hold_slack_ns,0.108857
 edec_rev2,max_delays_ns,58.169
 edec_rev2,period_ns,8.169
-edec_rev2,power_mw,37.4804
-edec_rev2,setup_slack_ns,0.478003
-edec_rev2,synth_cells,40354
-edec_rev2,timed_endpoints,48250
-edec_rev2,wire_length_um,4.47197e+06
+edec_rev2,power_mw,40.6312
+edec_rev2,setup_slack_ns,0.378107
+edec_rev2,synth_cells,40546
+edec_rev2,timed_endpoints,48212
+edec_rev2,wire_length_um,4.51365e+06
