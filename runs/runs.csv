@@ -49,3 +49,7 @@ spares1b,2026-12-25,2543e45,partial sign-off (structure placement equiv electric
 spares1c,2026-12-25,7e0331f,spare stage (second revision),,,,,,,clusters pulled with the cut: 312 registers beyond 150 um; held in place: 44 beyond; straddling clusters moved west and held: 94 clusters and 146.1 um
 base12,2026-12-25,6b1bf7f,whole sign-off (edec),0.381,0.000,0.064,0 in both passes,0,1109700,base of release 1.2: SIGNOFF PASS with 29 checks and every goal (power 40.65 mW); 99 spare clusters; clk skew 0.287 ns; own checks pass
 base12_rev2,2026-12-25,6b1bf7f,whole sign-off (edec_rev2),0.378,0.000,0.109,0 in both passes,0,1110337,base of release 1.2: SIGNOFF PASS with 30 checks (frozen logic and pins against the first revision with 5 spare clusters out); 94 clusters; 0 pins moved on N S W
+eco12,2026-12-25,55c2c28,whole sign-off (edec),0.381,0.000,0.064,0 in both passes,0,1109700,status count ECO on the base of base12: SIGNOFF PASS with 30 checks and every goal; frozen base layers placement tree ports pins outline (0 cells added removed moved resized; 2 nets rerouted); equiv and rtl against the changed RTL; patch takes no spare cell
+eco12_rev2,2026-12-25,55c2c28,whole sign-off (edec_rev2),0.378,0.000,0.109,0 in both passes,0,1110337,status count ECO on the cut base: SIGNOFF PASS with 30 checks and every goal; 0 cells added removed moved resized; 2 nets rerouted; own checks pass; make signoff ended with exit 2 at the mask comparison (base GDS never merged)
+masks12,2026-12-25,f71db9f,mask comparison of both revisions,,,,,,,make frame-count-masks in eco12's checkout after the fix: Metal2 Via1 Via2 Metal3 differ in both revisions (12 2 4 9 and 11 2 3 9 shapes); no other layer; PASS
+views12,2026-12-25,55c2c28,hand-off views of both revisions,,,,,,,make views-all on eco12's ECO layouts with the changed RTL's netlist: every view check passes; LEF equal to the base's
