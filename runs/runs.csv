@@ -53,3 +53,4 @@ eco12,2026-12-25,55c2c28,whole sign-off (edec),0.381,0.000,0.064,0 in both passe
 eco12_rev2,2026-12-25,55c2c28,whole sign-off (edec_rev2),0.378,0.000,0.109,0 in both passes,0,1110337,status count ECO on the cut base: SIGNOFF PASS with 30 checks and every goal; 0 cells added removed moved resized; 2 nets rerouted; own checks pass; make signoff ended with exit 2 at the mask comparison (base GDS never merged)
 masks12,2026-12-25,f71db9f,mask comparison of both revisions,,,,,,,make frame-count-masks in eco12's checkout after the fix: Metal2 Via1 Via2 Metal3 differ in both revisions (12 2 4 9 and 11 2 3 9 shapes); no other layer; PASS
 views12,2026-12-25,55c2c28,hand-off views of both revisions,,,,,,,make views-all on eco12's ECO layouts with the changed RTL's netlist: every view check passes; LEF equal to the base's
+release12,2026-12-25,f71db9f,release sign-off of both revisions,0.381,0.000,0.064,,0,1109700,signoff run --release in eco12's checkout: edec and edec_rev2 SIGNOFF PASS (31 checks each) with every recorded figure within 2%

@@ -6,81 +6,110 @@ headers and the DCT tokens of four interleaved macroblock rows at once, and send
 records south. It is one flat level, `edec`, in IHP SG13G2 at 122.4 MHz with 13 of the kit's SRAMs, delivered in two
 revisions of one netlist: `edec`, and `edec_rev2`, whose east 5% of the length goes to the east neighbour.
 
-![Routed layout of the first revision](doc/layout.png)
+![Routed layout of the first revision, spare clusters circled](doc/layout.png)
 
-![Routed layout of the second revision, at the same scale](doc/layout_rev2.png)
+![Routed layout of the second revision, at the same scale, spare clusters circled](doc/layout_rev2.png)
 
-The pictures show the routed revisions: the staging, flag and context SRAMs along the north edge, the four engines'
-probability SRAM pairs and the handoff ring along the south edge, and the logic band between them. The second revision
-is the first one cut by an ECO (`eco/rev2/README.rst`).
+The pictures show the routed revisions of release 1.2: the staging, flag and context SRAMs along the north edge, the
+four engines' probability SRAM pairs and the handoff ring along the south edge, and the logic band between them. The
+white circles mark the clusters of spare cells. The second revision is the first one cut by an ECO
+(`eco/rev2/README.rst`), and release 1.2's change of `status_frames` is a metal-only ECO on both
+(`eco/frame_count/README.rst`).
 
 ## Status
 
-Release 1.1 recovers power by clock gating, with the function, the pins and the floorplan of release 1.0. Both
-revisions are **signed off**: run `full10` (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 94afea8)
-ended in `SIGNOFF PASS` for `edec` and for `edec_rev2`, with the power goal of at most 44.7 mW at the workload, and
-`signoff run --release` passed on both configurations. The workload power fell from 63.8 mW to 37.5 mW
-(first revision), 41% less. Synthesis turns the enable of each register bank of two bits or more that it can time into an
-`sg13g2_slgcp_1` gate (1,088 gates for 5,662 of 9,767 bits, beside the eight gates of the engines' partition slots),
-the flow connects their test enables to `scan_en` and hangs them on the clock trunk ahead of the taps, and the
-synthesized netlist shrank from 50,880 to 40,354 cells, since the enable multiplexers went. The outline, the 13 SRAMs
-and every pin of each revision equal release 1.0's (`make compare-pins-release`), and the second revision shows 0 moved
-pins on the north, south and west edges. The runs are recorded in `runs/` (`runs/census1.rst`, `runs/gating1.rst`,
-`runs/exceptions1.rst`, `runs/full8.rst` and `runs/full10.rst`).
+Release 1.2 puts spare cells into the base layers of both revisions and then changes one behaviour on metal alone:
+`status_frames` counts only frames that close with `FRAME_END` (`doc/interface.rst`, Status). Both revisions are
+**signed off**:
+
+- The base layers were laid out again from the RTL of 41cfc79 with 99 clusters of 16 spare cells in the first revision
+  and 94 in the second (2.1% and 2.0% of the standard-cell area, every register within 146 um of a cluster), with the
+  merge's output bank left ungated and a rebuilt clock tree. Run `base12` (`make signoff SIGNOFF_FLAGS=--record` on a
+  clean clone of commit 6b1bf7f) ended in `SIGNOFF PASS` for both, with every goal (`runs/spares1.rst`,
+  `runs/skew1.rst`, `runs/base12.rst`).
+- The change is a patch of the frozen RTL and testbench in `eco/frame_count`, applied to a copy, and one pin moved
+  onto an existing net in each routed base, with no cell added, removed, moved or resized and only the two changed nets
+  routed again. Run `eco12` (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 55c2c28) ended in
+  `SIGNOFF PASS` for both revisions, with the frozen base layers, placement, clock tree, ports, pins and outline of
+  each base, and the equivalence and RTL checks against the changed RTL. Only the Metal2, Via1, Via2 and Metal3 masks
+  differ from the base's. `signoff run --release` passed on both (`runs/eco12.rst`, `runs/release12.rst`).
+- The `clk` skew is back below release 1.0's, 0.29 ns against 0.44 (0.68 in release 1.1), at 3.2 mW more power
+  than release 1.1, still under the goal of 44.7 mW. The outline, the 13 SRAMs and every pin of each revision equal
+  release 1.0's (`make compare-pins-release`), and the second revision shows 0 moved pins on the north, south and west
+  edges.
 
 Open, and not part of the sign-off verdict:
 
+- The patch takes no spare cell, because the base netlist already carries the new enable on a net of its own. No spare
+  has been used or timed in a patch yet; `doc/spec.rst` (Spare cells) says what using one takes.
+- The cell area is within 974 um2 (first revision) and 337 um2 (second) of its goal, release 1.0's area, with the
+  spares counted.
 - Some register banks that the census shows would pay keep their multiplexers: every `fab_clk` register, the stream
   input's FIFO words and configuration, the frame configuration and the staging pointers, about 5 mW in all
-  (`runs/gating1.rst`). The merge's output registers got gates although they load in 98% of the cycles.
-- Branch padding of the clock tree leaves the narrow gates' late tail, so the `clk` skew is about 0.6 ns against
-  0.44 ns in release 1.0; sign-off's hold and port-window checks pass (`doc/design_review.rst`, rows 17 to 20).
-- Mutant survivors (`tb/README.rst`, `runs/mutants3.rst`). Both draws pass their bars (default 27 of 30 and 19 of 20).
-  Of the survivors, one is killed only by the bench in four states (an index that the sign-off's simulator wraps),
-  four are proved by formal checks to change no output (the ring-full compare among them, under the ring
-  controller's own assumption that no empty ring is freed, run ring1), the merge's take during an abort changes only
-  `m_axis_tdata` while `m_axis_tvalid` is low, which the interface leaves undefined, and three change only timing.
+  (`runs/gating1.rst`).
+- Mutant survivors (`tb/README.rst`, `runs/mutants3.rst`). Both draws pass their bars on the release's bench (default
+  27 of 30 and 19 of 20; no survivor in frame control). Of the survivors, one is killed only by the bench in four
+  states (an index that the sign-off's simulator wraps), four are proved by formal checks to change no output (the
+  ring-full compare among them, under the ring controller's own assumption that no empty ring is freed, run ring1),
+  the merge's take during an abort changes only `m_axis_tdata` while `m_axis_tvalid` is low, which the interface
+  leaves undefined, and three change only timing.
 - The three RC corners are the kit's one nominal extraction scaled by 1.12 and 0.88, the SRAMs are black boxes in
   LVS, and the power figures leave glitch power out; all three are sign-off's own notes.
+- The scan shift simulation holds both resets inactive, so reset edges during shift are not simulated.
 
-**RTL freeze**: the RTL is frozen at commit 41cfc79, and release 1.1 does not change it; the gates come from
-synthesis. The scan netlist of that RTL at 50% starting utilization gave a die of 4,233.60 x 1,058.40 um (4.481 mm2),
-which the specification's limits hold as a goal and the floorplan now takes as fixed.
+**RTL freeze**: the RTL in `rtl/` is frozen at commit 41cfc79, and `make` builds both bases from it. Release 1.2's
+change is a patch in `eco/frame_count` that `make` applies to a copy, which the sign-off, CI and the four-state bench
+read. The scan netlist of the frozen RTL at 50% starting utilization gave a die of 4,233.60 x 1,058.40 um (4.481
+mm2), which the specification's limits hold as a goal and the floorplan takes as fixed.
 
-| target | specification | `edec` 1.1 (full10, 94afea8) | `edec_rev2` 1.1 (full10, 94afea8) | `edec` 1.0 (full5, ee64c3e) | `edec_rev2` 1.0 (full5, ee64c3e) |
-|---|---|---|---|---|---|
-| throughput, 1080p30 | at most 500 cycles a macroblock | 337 | 337 | 337 | 337 |
-| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0 | +0.489 ns | +0.478 ns | +0.333 ns | +0.375 ns |
-| hold, all corners | >= 0 | +0.089 ns | +0.094 ns | +0.083 ns | +0.099 ns |
-| fabric clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | met | met |
-| scan shift | 25 MHz, eight chains | timed; 19,662 bits shift | timed; 19,662 bits shift | same | same |
-| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner | met | met |
-| port registers | within 300 ps of the clock's mean (500 ps beside an SRAM) | 239 ps (336 ps in shift, where the reset pins now reach every flop) | 216 ps (319 ps in shift) | 175 ps | 204 ps |
-| clock | | latency 3.14 ns, skew 0.68 ns, slew 131 ps | latency 3.14 ns, skew 0.65 ns, slew 133 ps | 2.92 ns, 0.44 ns, 101 ps | 2.92 ns, 0.45 ns, 129 ps |
-| power, workload | 1.1: at most 44.7 mW | 37.5 mW | 37.5 mW | 63.8 mW | 63.8 mW |
-| cell area | 1.1: at most release 1.0's | 1,069,797 um2 | 1,072,855 um2 | 1,110,674 um2 | 1,114,281 um2 |
-| size | about 32,000 cells (the limits plan 64,000) | 40,354 cells after synthesis | same netlist | 50,880 | same netlist |
-| outline | 4:1, die at most 4,481,000 um2 | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | same | same |
-| late change | east 5% cut, N/S/W pins and SRAMs kept | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved |
-| static IR drop | under 3% per rail | 0.08% | 0.08% | 0.06% | 0.08% |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | same | same |
-| DRC and LVS | clean | clean | clean | clean | clean |
+| target | specification | `edec` 1.2 (eco12, 55c2c28) | `edec_rev2` 1.2 (eco12, 55c2c28) | `edec` 1.1 (full10, 94afea8) | `edec_rev2` 1.1 (full10, 94afea8) | `edec` 1.0 (full5, ee64c3e) | `edec_rev2` 1.0 (full5, ee64c3e) |
+|---|---|---|---|---|---|---|---|
+| throughput, 1080p30 | at most 500 cycles a macroblock | 337 | 337 | 337 | 337 | 337 | 337 |
+| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0 | +0.381 ns | +0.378 ns | +0.489 ns | +0.478 ns | +0.333 ns | +0.375 ns |
+| hold, all corners | >= 0 | +0.064 ns | +0.109 ns | +0.089 ns | +0.094 ns | +0.083 ns | +0.099 ns |
+| fabric clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met | met |
+| scan shift | 25 MHz, eight chains | timed; 19,662 bits shift | timed; 19,662 bits shift | same | same | same | same |
+| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner | met | met | met | met |
+| port registers | within 300 ps of the clock's mean (500 ps beside an SRAM) | 198 ps | 206 ps | 239 ps (336 ps in shift) | 216 ps (319 ps in shift) | 175 ps | 204 ps |
+| clock | | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | 3.14 ns, 0.68 ns, 131 ps | 3.14 ns, 0.65 ns, 133 ps | 2.92 ns, 0.44 ns, 101 ps | 2.92 ns, 0.45 ns, 129 ps |
+| power, workload | 1.1 and 1.2: at most 44.7 mW | 40.6 mW | 40.6 mW | 37.5 mW | 37.5 mW | 63.8 mW | 63.8 mW |
+| cell area, spares counted | 1.1 and 1.2: at most release 1.0's | 1,109,700 um2 | 1,110,337 um2 | 1,069,797 um2 | 1,072,855 um2 | 1,110,674 um2 | 1,114,281 um2 |
+| size | about 32,000 cells (the limits plan 64,000) | 40,888 cells after synthesis of the frozen RTL (40,546 of the changed RTL) | same netlist | 40,354 | same netlist | 50,880 | same netlist |
+| spare cells | 1.2: about 2%, every register within about 150 um | 99 clusters, 1,584 cells, 146 um | 94 clusters, 1,504 cells, 146 um | none | none | none | none |
+| metal-only change | 1.2: no cell added, removed, moved or resized | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | | | | |
+| outline | 4:1, die at most 4,481,000 um2 | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | same | same | same | same |
+| late change | east 5% cut, N/S/W pins and SRAMs kept | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved |
+| static IR drop | under 3% per rail | 0.07% | 0.08% | 0.08% | 0.08% | 0.06% | 0.08% |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | same | same | same | same |
+| DRC and LVS | clean | clean | clean | clean | clean | clean | clean |
+
+## Release 1.2
+
+Release 1.2 holds both revisions at the figures of run `eco12` (layouts built from commit 55c2c28), on the base
+layers of run `base12` (commit 6b1bf7f). `signoff run --release` passed on both configurations in eco12's checkout
+(run `release12`, 31 checks each).
+The views of both revisions were made again from eco12's layouts (`make views-all`), and `doc/integration.rst`
+(Release 1.2) says what integration must redo: netlists, SPEF, timing and GDS, with no LEF or pin change against the
+base.
 
 ## Release 1.1
 
 Release 1.1 holds both revisions at the figures of run `full10`, whose layouts were built from commit 94afea8.
 `signoff run signoff/edec.toml --release` and `signoff run signoff/edec_rev2.toml --release` both ended in `SIGNOFF
-PASS` in that run's checkout (30 and 31 checks, every recorded figure within its 2%). Check out commit f365cf2 for
-release 1.1: it adds to 94afea8 the records, the pictures and two fixes of the hand-off constraint writer, which no
-layout or sign-off check reads. `make views-all` in run full10's checkout, with that writer, built the hand-off views
-of both revisions with every view check passed. The views are described in `doc/integration.rst`.
+PASS` in that run's checkout (30 and 31 checks, every recorded figure within its 2%). Check out commit 30e7763 for
+release 1.1: it holds the release's README section and figures, and adds to 94afea8 the records, the pictures and two
+fixes of the hand-off constraint writer, which no layout or sign-off check reads. (The README of release 1.1 named its
+parent, f365cf2, which lacks that section.) `make gds` on a clean clone of 30e7763 built a final DEF byte-identical to
+full10's. `make views-all` in run full10's checkout built the hand-off views of both revisions with every view check
+passed.
 
 ## Release 1.0
 
 Release 1.0 holds both revisions at the figures of run `full5` (commit ee64c3e) in the table above. Check out commit
-e49469c for release 1.0: it is the last commit of that release, with the bench that is now locked. `make signoff` on a
-clean clone of d9d60cd (run `full6`) built final layouts byte-identical to full5's, and the commits from there to
-e49469c change no file that the layouts are built from (they add formal proofs, records and guides). `signoff run
+e49469c for release 1.0: it is the last commit of that release, with its README section and the bench that was then
+locked. `make signoff` on a clean clone of d9d60cd (run `full6`) built final layouts byte-identical to full5's, and the
+commits from there to e49469c change no file that the layouts are built from (they add formal proofs, records and
+guides). `make gds rev2-gds pins pins-rev2` on a clean clone of e49469c rewrote both pin files unchanged. `signoff run
 --release` passed on both configurations in full5's checkout (the release leaves out the DRC deck's extra rules,
 which the whole runs passed).
 
@@ -95,21 +124,24 @@ the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and table checks, sign-off of lock, design, bench, coverage and mutants, the bench in four states, the formal checks of the surviving mutants and the ring-full proof, then the flow through placement with its floorplan check, equivalence and early sign-off |
+| `make ci` | the test command: model and table checks, the release's patched sources, sign-off of lock, design, bench, coverage and mutants, the bench in four states, the formal checks of the surviving mutants and the ring-full proof, then the flow through placement with its floorplan check, equivalence and early sign-off |
 | `make bench-four-state`, `formal-mutants` | the bench in four states, and the formal checks of surviving mutants (`tb/formal/`) |
 | `make formal-ring`, `formal-ring-all` | the proof that a staging ring is never written while full, for ring 2 or for all nine (`tb/formal/ring_full/`) |
 | `make bench` | the twelve testbench runs under sign-off |
 | `make model-check` | regenerates tables and cases and compares them with the committed ones, and checks the model |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place`, `stitch`, `cts`, `route-global`, `route-detail`, `finish`, `gds` | the first revision's stages, each restarting from its inputs (`flow/README.rst`) |
 | `make rev2` | the second revision by ECO on the first one's routed layout, to `build/rev2/flow/final.gds` |
+| `make frame-count` | release 1.2's status count ECO: the patched copy of the RTL and testbench, its synthesis, the cone comparison and the patch on both routed bases, to `build/frame_count/edec*/final.gds` (`eco/frame_count/README.rst`) |
+| `make frame-count-masks` | the masks that the ECO changes in each revision, against its base |
+| `make spare-report`, `spare-report-rev2` | the spare cells of each routed revision by type and region, and each register's distance to a cluster |
 | `make views-all` | the hand-off views of both revisions in `build/views/edec` and `build/views/edec_rev2`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC by mode and corner, timing reports and the pin file |
 | `make pins pins-rev2 compare-pins` | the pin files of both revisions in `pins/` and their comparison |
 | `make compare-pins-release` | each revision's pin file, SRAMs and die against release 1.0's |
-| `make compare-masks ECO_GDS=FILE` | the masks that a metal-only ECO changes, layer by layer against `build/flow/final.gds`, failing where a layer other than metal or via differs |
+| `make compare-masks ECO_GDS=FILE` | the masks that a metal-only ECO changes, layer by layer against `BASE_GDS` (`build/flow/final.gds` unless named), failing where a layer other than metal or via differs |
 | `make power-breakdown`, `power-breakdown-rev2` | power by unit and class from a whole sign-off's power table |
 | `make census` | the register census of the workload: flops by enable, bank width and enable share (`CENSUS_RECORD=build/synth/registers.tsv` marks the gated bits) |
 | `make exception-endpoints` | the endpoints that each timing exception takes, by mode |
-| `make signoff` | both revisions to GDS, the whole sign-off of each, then the own checks on each layout, the power breakdown and the pin comparisons |
+| `make signoff` | both revisions' bases and the status count ECO to GDS, the whole sign-off of each revision's ECO layout, then the own checks on each, the power breakdown, the pin comparisons and the mask comparison |
 | `make layout-picture`, `layout-picture-rev2`, `congestion-picture` | the pictures above and `doc/congestion.png` |
 
 Build results go under `build/`, which you can make a link to a larger disk. Two whole sign-offs side by side took up
@@ -126,6 +158,7 @@ to 33 GB of memory here.
 | `constraints/` | SDC by mode, and the constraints that synthesis alone reads |
 | `flow/` | layout stages in Tcl |
 | `eco/rev2/` | the second revision's ECO and its make rules |
+| `eco/frame_count/` | release 1.2's status count ECO: patches of the RTL and testbench, the patch lists of both revisions and its stage |
 | `pins/` | the pin files of both revisions, generated from their routed layouts |
 | `tools/` | the tool-specific scripts and make include |
 | `scripts/` | the project's own checks |
