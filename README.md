@@ -19,7 +19,7 @@ white circles mark the clusters of spare cells. The second revision is the first
 ## Status
 
 Release 1.2 puts spare cells into the base layers of both revisions and then changes one behaviour on metal alone:
-`status_frames` counts only frames that close with `FRAME_END` (`doc/interface.rst`, Status). Both revisions are
+`status_frames` counts only frames that close with `FRAME_END` (Kettledrum-EDEC interface, Status). Both revisions are
 **signed off**:
 
 - The base layers were laid out again from the RTL of 41cfc79 with 99 clusters of 16 spare cells in the first revision
@@ -41,7 +41,7 @@ Release 1.2 puts spare cells into the base layers of both revisions and then cha
 Open, and not part of the sign-off verdict:
 
 - The patch takes no spare cell, because the base netlist already carries the new enable on a net of its own. No spare
-  has been used or timed in a patch yet; `doc/spec.rst` (Spare cells) says what using one takes.
+  has been used or timed in a patch yet; the specification (Spare cells) says what using one takes.
 - The cell area is within 974 um2 (first revision) and 337 um2 (second) of its goal, release 1.0's area, with the
   spares counted.
 - Some register banks that the census shows would pay keep their multiplexers: every `fab_clk` register, the stream
@@ -88,8 +88,8 @@ mm2), which the specification's limits hold as a goal and the floorplan takes as
 Release 1.2 holds both revisions at the figures of run `eco12` (layouts built from commit 55c2c28), on the base
 layers of run `base12` (commit 6b1bf7f). `signoff run --release` passed on both configurations in eco12's checkout
 (run `release12`, 31 checks each).
-The views of both revisions were made again from eco12's layouts (`make views-all`), and `doc/integration.rst`
-(Release 1.2) says what integration must redo: netlists, SPEF, timing and GDS, with no LEF or pin change against the
+The views of both revisions were made again from eco12's layouts (`make views-all`, run `views12`), and the
+integration guide (Release 1.2) says what integration must redo: netlists, SPEF, timing and GDS, with no LEF or pin change against the
 base.
 
 ## Release 1.1
