@@ -85,10 +85,12 @@ mm2), which the specification's limits hold as a goal and the floorplan takes as
 
 ## Release 1.2
 
-Release 1.2 holds both revisions at the figures of run `eco12` (layouts built from commit 55c2c28), on the base
-layers of run `base12` (commit 6b1bf7f). `signoff run --release` passed on both configurations in eco12's checkout
-(run `release12`, 31 checks each).
-The views of both revisions were made again from eco12's layouts (`make views-all`, run `views12`), and the
+Check out commit 0b7c6e9 for release 1.2: it holds this section and the release's figures, and the commits after it
+only name it here. Release 1.2 holds both revisions at the figures of run `eco12`, whose layouts were built from
+commit 55c2c28, on the base layers of run `base12` (commit 6b1bf7f). From 55c2c28 to 0b7c6e9 the commits change no
+file that a layout is built from: they make the mask comparison build the bases' GDS first, and add records,
+pictures and guides. `signoff run --release` passed on both configurations in eco12's checkout
+(run `release12`, 31 checks each). The views of both revisions were made again from eco12's layouts (`make views-all`, run `views12`), and the
 integration guide (Release 1.2) says what integration must redo: netlists, SPEF, timing and GDS, with no LEF or pin change against the
 base.
 
