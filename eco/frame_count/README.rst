@@ -30,12 +30,10 @@ File                      Content
                           description of the copy (``build/frame_count/design.json``)
 ``eco.mk``                synthesis of the copy, the cone comparison, the patch on each base, the
                           GDS files and the mask comparison
-``cones.py``              the fan-in cones of the changed registers in a base and in the new
-                          netlist, side by side
 ``patch_edec.tsv``,       the patch of each revision: one change a line, ``disconnect`` or
 ``patch_edec_rev2.tsv``   ``connect``, with the instance, pin and net
-``apply.tcl``,            the stage that applies a patch to a routed base
-``settings.tcl``
+``settings.tcl``          the base and patch of each revision for the ECO stage
+                          (``eco/apply.tcl``) and the registers it times
 ========================  ========================================================================
 
 Steps
@@ -47,9 +45,9 @@ Steps
    settings into ``build/frame_count/synth/edec.v``. This netlist is the reference of sign-off's
    equivalence check.
 #. ``make frame-count-cones`` writes the fan-in cones of ``status_frames`` in each base and in the
-   new netlist (``build/frame_count/cones_*.txt``). In both bases the eight registers have no clock
-   gate, because synthesis found their enable too late for one, and load through a shared
-   active-low enable. The comparison shows that the new cones lose exactly the abort term's inputs
+   new netlist (``eco/cones.py``, into ``build/frame_count/cones_*.txt``). In both bases the eight
+   registers have no clock gate, because synthesis found their enable too late for one, and load
+   through a shared active-low enable. The comparison shows that the new cones lose exactly the abort term's inputs
    (``u_coef_merge.aborted_sent``, ``u_hdr_dec.aborted_sent``, ``hdr_abort_seen`` and
    ``merge_abort_seen``) and gain nothing.
 #. The patch follows from the base netlist. The counter's enable, ``_06961_``, is the NOR of the
@@ -60,7 +58,7 @@ Steps
    term from the counter and from nothing else, and the state machine keeps ``_06961_``. The patch
    is the same in both revisions, because the second revision's cut only buffers and sizes, and it
    takes no spare cell.
-#. ``apply.tcl`` reads the routed base (``build/flow/final.odb`` or ``build/rev2/flow/final.odb``)
+#. The ECO stage, ``eco/apply.tcl``, reads the routed base (``build/flow/final.odb`` or ``build/rev2/flow/final.odb``)
    and checks every line of the patch against it: the instance, the pin and, for a disconnect, the
    net it is on. It frees any spare cell that the patch names, moves the pins, removes the wires of
    the changed nets only, and routes them again by incremental global and detailed routing on

@@ -111,6 +111,8 @@ def main():
     parser.add_argument("base", help="netlist of the routed base")
     parser.add_argument("new", help="netlist synthesized from the changed RTL")
     parser.add_argument("--registers", required=True, help="regular expression of the register names")
+    parser.add_argument("--expect-added", help="inputs that each register's D must gain, comma separated, or none")
+    parser.add_argument("--expect-removed", help="inputs that each register's D must lose, comma separated, or none")
     arguments = parser.parse_args()
 
     base_cells, base_drivers = read_netlist(arguments.base)
@@ -120,7 +122,13 @@ def main():
     if set(base) != set(new):
         fail(f"the netlists hold different registers: {sorted(set(base) ^ set(new))}")
 
+    def expected(text):
+        return None if text is None else set() if text == "none" else {item.strip() for item in text.split(",")}
+
+    expect_added = expected(arguments.expect_added)
+    expect_removed = expected(arguments.expect_removed)
     changed = 0
+    missed = 0
     for name in sorted(base):
         base_edge = base[name]["D"][1]
         new_edge = new[name]["D"][1]
@@ -135,7 +143,16 @@ def main():
             changed += 1
         print(f"  inputs of D only in the base: {', '.join(gone) if gone else 'none'}")
         print(f"  inputs of D only in the new netlist: {', '.join(added) if added else 'none'}")
+        for kind, found, wanted in (("gains", added, expect_added), ("loses", gone, expect_removed)):
+            if wanted is not None and set(found) != wanted:
+                missed += 1
+                say(f"FAIL {name}: D {kind} {', '.join(found) if found else 'nothing'}, "
+                    f"expected {', '.join(sorted(wanted)) if wanted else 'nothing'}")
     say(f"{len(base)} registers compared, {changed} with other inputs in the new netlist")
+    if missed:
+        fail(f"{missed} differences from the expected change")
+    if expect_added is not None or expect_removed is not None:
+        say("PASS: every register gains and loses exactly the expected inputs")
 
 
 if __name__ == "__main__":
