@@ -198,7 +198,8 @@ Resets
 ======
 
 ``rst_n`` and ``fab_rst_n`` are active low, may be asserted at any time, and are
-released inside the block two edges after the pin rises. Each must be held low
+released inside the block two edges of their own clock after the pin rises, or
+three when the pin rises close to an edge. Each must be held low
 for at least 16 cycles of the slower running clock, which is 160 ns in
 operation and 640 ns in scan shift. That length covers the longest chain that a
 reset has to clear, its synchronizer in its own domain, the crossing into the
@@ -223,8 +224,9 @@ more than a factor of two to spare. The same length applies at power-up.
      - Every ``fab_clk`` register is reset and the input stays cleared until
        the ``clk`` side has cleared its half of the stream input and the rings.
      - The frame in progress is aborted (see `Aborted frames`_). A beat on
-       either output is held until accepted. No ``clk`` register is reset, so
-       ``status_error`` and ``status_frames`` are kept.
+       either output is held until accepted. The ``clk`` registers are not
+       reset, so ``status_frames`` is kept, but frame control clears
+       ``status_error`` (see `Error recovery`_).
    * - both
      - as ``rst_n`` alone
      - as ``rst_n`` alone
@@ -610,7 +612,8 @@ the first record of that frame's macroblock (0, 0), or that frame's own
 
 Reconstruction and the prefetch must discard the aborted frame. A reset that
 arrives after the close request lets the frame finish normally with
-``FRAME_END``. An abort does not set ``status_error``. The next frame can start
+``FRAME_END``. An abort does not set ``status_error``, and the reset that
+aborts a frame clears it (see `Error recovery`_). The next frame can start
 only after the input has left discard mode with a key frame.
 
 Status
@@ -630,7 +633,8 @@ Status
      - set and held by a reserved ``s_axis_tdest``, a burst without a request,
        a burst longer than 16 beats, a configuration beat out of order, a
        partition count that differs from the configuration, a ring overflow
-       and a decode error. Only ``rst_n`` clears it
+       and a decode error. ``rst_n`` clears it, and so does a reset of
+       ``fab_rst_n`` alone (see `Error recovery`_)
    * - ``status_frames``
      - incremented modulo 256 each time a frame completes, which is when its
        ``FRAME_END`` is accepted. An aborted frame leaves it unchanged. It
@@ -643,7 +647,88 @@ side shows on ``status_error`` a few ``clk`` cycles later.
 
 ``status_frames`` is the count of frames handed to reconstruction.
 Note that releases 1.0 and 1.1 also counted an aborted frame, once both of its
-``ABORTED`` records had been accepted.
+``ABORTED`` records had been accepted, and that in releases 1.0 to 1.2 only
+``rst_n`` cleared ``status_error``.
+
+Error recovery
+--------------
+
+The flag stays set through any number of frames until you clear it, so an
+error is still seen by firmware that reads the status only at frame
+boundaries or less often. You clear it with a reset of ``fab_rst_n`` alone,
+which also aborts the frame in progress and keeps ``status_frames`` and the
+``clk`` side running. The recovery sequence is:
+
+#. Read ``status_error`` = 1.
+#. Stop the DMA after a beat with ``s_axis_tlast``. A beat that the DMA offers
+   when the reset comes stays on offer under the AXI4-Stream rules, and the
+   block accepts it after the reset as the first beat of a packet. If that
+   beat lies inside a packet, the block then drops everything up to the next
+   ``s_axis_tlast``, which would take the configuration of the restart with
+   it.
+#. Hold ``fab_rst_n`` low for at least the minimum reset length (160 ns), then
+   release it. ``status_error`` is 0 from about four ``clk`` cycles after the
+   pin falls.
+#. Wait for ``status_busy`` = 0. The aborted frame closes once the prefetch and
+   reconstruction have accepted its ``ABORTED`` records.
+#. Restart the DMA from a key frame. Input before its configuration packet is
+   discarded (see `Discard rule and key-frame restart`_).
+
+The ``clk`` side sees the fabric reset from two or three ``clk`` edges after
+``fab_rst_n`` falls until two or three ``clk`` edges after the ``fab_clk`` side
+leaves reset, which is two or three ``fab_clk`` edges after the pin rises. The
+edges are counted from the first rising edge after the pin changes, and the
+third one applies when the pin changes close to an edge. Let cycle *S* be the
+first ``clk`` cycle in which the ``clk`` side sees the reset and cycle *E* the
+first cycle in which it no longer does. With a reset of the minimum length,
+*E* − *S* is at least 15. Neither cycle can be seen at the ports, so a test
+reads the flag as kept up to the second ``clk`` edge after ``fab_rst_n`` falls
+and as 0 from the fourth. ``status_error`` behaves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - ``status_error``
+   * - up to *S*
+     - as before the reset, including an error recorded in cycle *S* − 1
+   * - *S* + 1 to *E*
+     - 0. An error indication in cycles *S* to *E* − 1 is dropped, also one in
+       cycle *S* itself
+   * - *E* + 1 on
+     - set and held as in `Status`_ by any error indicated in cycle *E* or
+       later
+
+In terms of the input and the frames, this gives these rules:
+
+* An error in input accepted before ``fab_rst_n`` falls never shows after cycle
+  *S*. The reset returns the ``fab_clk`` side's error indication to its idle
+  state, and the ``clk`` side ignores that indication while it sees the reset.
+* An error in input accepted after the reset, that is once ``s_axis_tready``
+  has risen again, sets the flag once the input has left discard mode.
+  ``s_axis_tready`` rises only after cycle *E*, because the input side stays
+  cleared until the ``clk`` side has left the fabric reset. In discard mode
+  every beat is dropped without an error (see `Discard rule and key-frame
+  restart`_), so errors count from the configuration of the key frame that
+  ends it. The one other exception is an error accepted less than about four
+  ``clk`` cycles before a further fabric reset, which counts as input before
+  that reset and is dropped by it.
+* A decode error of the frame that the reset aborts never shows after the
+  clear. The block's one decode error is a partition count that differs from
+  the configuration. The frame is aborted in cycle *S* + 1, or in cycle *S* + 2
+  when its configuration was taken in cycle *S* − 1, and the header decoder
+  reports no error after cycle *S* + 1. A frame that is not aborted because
+  its close was already asked for has no decoding left, so it reports no error
+  either.
+* A ring overflow is also dropped, since the reset clears the rings.
+* ``rst_n`` during the fabric reset clears the flag at once, as at any time.
+  Once the ``clk`` side leaves its own reset, it takes the fabric reset as seen
+  until its synchronizer has sampled ``fab_rst_n``, so the flag stays 0 until
+  cycle *E* of the fabric reset. After ``rst_n`` alone that takes the first two
+  cycles, in which no error can be indicated.
+* With ``test_mode`` at 1 the ``clk`` side never sees the fabric reset, so only
+  ``rst_n`` clears the flag. Scan shift is unchanged.
 
 Ordering
 ========

@@ -30,8 +30,8 @@ step tables python3 model/gen_tables.py --check
 step cases python3 model/make_cases.py --check
 step model python3 model/check.py
 
-# the release's sources: the frozen RTL and bench with the status count ECO's patches
-step eco_source make frame-count-source
+# the release's sources: the frozen RTL and bench with the status count and error clear patches
+step eco_source make error-clear-source
 
 # sign-off of the function: lock, design, bench
 step signoff_function signoff run signoff/edec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

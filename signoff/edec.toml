@@ -1,11 +1,11 @@
-# Sign-off configuration of edec, first revision: release 1.2, the status count ECO on the base layout
+# Sign-off configuration of edec, first revision: release 1.3, the status count and error clear ECOs on the base layout
 include = ["signoff/edec.limits.toml", "signoff/edec_common.toml"]
-design = "build/frame_count/design.json"
+design = "build/error_clear/design.json"
 
 [files]
-synth = "build/frame_count/synth/edec.v"
-def = "build/frame_count/edec/final.def"
-gds = "build/frame_count/edec/final.gds"
+synth = "build/error_clear/synth/edec.v"
+def = "build/error_clear/edec/final.def"
+gds = "build/error_clear/edec/final.gds"
 
 # The ECO changes wires and vias alone: the base layers, every cell's place, the clock tree, the
 # ports, the pins and the outline are the routed base's, which make rebuilds from the frozen RTL.

@@ -1,11 +1,11 @@
-# Sign-off configuration of edec, second revision: release 1.2, the status count ECO on the cut base
+# Sign-off configuration of edec, second revision: release 1.3, the status count and error clear ECOs on the cut base
 include = ["signoff/edec_rev2.limits.toml", "signoff/edec_common.toml"]
-design = "build/frame_count/design.json"
+design = "build/error_clear/design.json"
 
 [files]
-synth = "build/frame_count/synth/edec.v"
-def = "build/frame_count/edec_rev2/final.def"
-gds = "build/frame_count/edec_rev2/final.gds"
+synth = "build/error_clear/synth/edec.v"
+def = "build/error_clear/edec_rev2/final.def"
+gds = "build/error_clear/edec_rev2/final.gds"
 
 # The ECO changes wires and vias alone on the second revision's routed base, whose cut from the
 # first revision is held by that base's own sign-off and by the pin comparison between revisions.
