@@ -579,22 +579,52 @@ Changes after the freeze
 The RTL, testbench and flow scripts stay as they are frozen, and ``make``
 rebuilds both revisions' routed bases from them. A functional change after the
 freeze is a patch of the RTL and of the testbench in ``eco/``, which ``make``
-applies to a copy, and a list of pin changes on each revision's routed base.
-The copy is synthesized by the flow's own script as the reference of the
-equivalence check, and its fan-in cones of the changed registers are compared
-with the base's to find the change: the cone of each register's data pin and,
-where a clock gate loads the register, the cone of the gate's enable. The list names which spare cells a change
-takes, which pins it disconnects, and which nets it connects them to. A
-scripted stage applies it to the routed base and routes only the changed nets
-again, on Metal1 to Metal5. It adds, removes, moves and resizes no cell, so a
-diode for an antenna is not available, and an antenna on a changed net must be
-mended by its layers. The sign-off configuration of each revision then holds
-the layout to its base's base layers, placement, tree, ports, pins and outline,
-and a layer comparison of the two GDS files lists the masks that change.
+applies to a copy after the patches of the earlier changes, and a list of pin
+changes on each revision's layout of the previous release. The copy is
+synthesized by the flow's own script as the reference of the equivalence
+check, and its fan-in cones of the changed registers are compared with the
+previous layout's to find the change: the cone of each register's data pin
+and, where a clock gate loads the register, the cone of the gate's enable. The
+comparison fails unless each register gains and loses exactly the inputs that
+the change names.
+
+The list creates the nets that a change needs, names which spare cells it
+takes, which pins it disconnects, and which nets it connects them to. The ECO
+stage (``eco/apply.tcl``) checks the lines in order against the layout as they
+would leave it, so a pin is connected only once a line has freed it and a net
+is used only once it exists. A net therefore changes only where a line names
+it, and the stage refuses a patch that would move a pin off a net that it does
+not list. The stage frees the spares that the list takes from their hold,
+applies the lines, and routes the nets named in the list again, on Metal1 to
+Metal5: the new nets, the nets that gain or lose a pin, and the tie nets of the
+spare inputs that it frees. Every other net keeps its wires. It adds, removes,
+moves and resizes no cell, so a diode for an antenna is not available, and an
+antenna on a changed net must be mended by its layers. The stage fails on an
+antenna, on any cell that changed, on a changed net without exactly one driver,
+a load and a wire, and on any other net whose wires changed. It reports the
+pins that each spare taken keeps on its ties, the wire of each changed net
+against the half perimeter of its pins, and the worst setup path at the slow
+corner and the worst hold path at the fast corner through each changed net and
+into the changed registers, from the layout's own extraction. The sign-off
+configuration of each revision then holds the layout to the base layers,
+placement, tree, ports, pins and outline of the revision's routed base, and a
+layer comparison of the GDS files lists the masks that change against the base
+and against the previous release.
 
 The change of release 1.2 makes ``status_frames`` count only frames that close
 with ``FRAME_END`` (Kettledrum-EDEC interface, Status). It is in
-``eco/frame_count``.
+``eco/frame_count``, and needs no spare, because the base already holds the new
+enable on a net of its own.
+
+The change of release 1.3 clears ``status_error`` on a reset of ``fab_rst_n``
+alone (Kettledrum-EDEC interface, Error recovery). It is in ``eco/error_clear``.
+In frame control the flag's next state is gated by ``fab_reset_clk``, the
+``clk`` side's view of the fabric reset. In the layout, that is a spare
+``sg13g2_nor2b_1`` of cluster ``spare_c16``, about 90 µm from the flag's
+register, between the register's old data net and its data pin, with its other
+input on the existing net of ``fab_reset_clk``. The patch is the same in both
+revisions, because the second revision's cut only buffered and sized the cells
+around it.
 
 Power grid
 ==========
