@@ -142,6 +142,9 @@ include eco/rev2/rev2.mk
 # release 1.2: the status count ECO, its sources patched in a copy and its layout on both bases
 include eco/frame_count/source.mk
 include eco/frame_count/eco.mk
+include eco/error_clear/source.mk
+include eco/error_clear/bench.mk
+include eco/error_clear/eco.mk
 
 # picture of the routed layout, with the spare clusters marked
 layout-picture: $(LAYOUT_DIR)/final.odb flow/layout_picture.tcl scripts/mark_spares.py spare-report
@@ -180,7 +183,7 @@ equivalence: $(FLOW_DIR)/5_dplace.odb
 # constraints and taps of the placed layout, by sign-off
 EARLY_DEF ?= $(FLOW_DIR)/4_gplace.def
 
-early: $(FLOW_DIR)/4_gplace.odb $(FRAME_COUNT_DIR)/design.json
+early: $(FLOW_DIR)/4_gplace.odb $(ERROR_CLEAR_DIR)/design.json
 	$(EARLY_SIGNOFF) $(EARLY_DEF)
 
 # landing checks of the flow: synthesis to placement, the floorplan check, equivalence, early sign-off
@@ -205,10 +208,10 @@ model-check:
 	python3 model/check.py
 
 # testbench, coverage and mutants, by sign-off
-bench: $(FRAME_COUNT_DIR)/design.json
+bench: $(ERROR_CLEAR_DIR)/design.json
 	signoff run signoff/edec.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants: $(FRAME_COUNT_DIR)/design.json
+mutants: $(ERROR_CLEAR_DIR)/design.json
 	signoff run signoff/edec.toml --only coverage,mutants --out $(BUILD)/signoff/mutants
 
 # landing checks: the README's test command
@@ -221,12 +224,14 @@ ci:
 .PHONY: formal-mutants formal-mutants-demo
 MUTANT_DIR := tb/formal/mutants
 MUTANT_BUILD := $(abspath $(BUILD))/formal/mutants
-MUTANT_JOBS := engine_done frame_start token_one tree_waiting frame_bool fifo_clear coef_waiting merge_take
+MUTANT_JOBS := engine_done frame_start token_one tree_waiting frame_bool fifo_clear coef_waiting merge_take freed_sync_reset
 MUTANT_COMMON := $(MUTANT_DIR)/miter.tcl $(MUTANT_DIR)/cells.v $(MUTANT_DIR)/trace.py $(RTL_FILES)
 TRACE_coef_waiting := rst_n gold.u_coef.start gold.u_coef.state gold.u_coef.waiting gate.u_coef.waiting \
   gold.u_coef.go gate.u_coef.go gold.bool_done gate.bool_done
 TRACE_merge_take := rst_n abort rec_valid gold.take gate.take gold.last_grant gate.last_grant \
   gold.m_axis_tvalid gold.m_axis_tready
+TRACE_freed_sync_reset := fab_clk fab_rst_n freed_gray gold.u_freed_sync.stage gate.u_freed_sync.stage \
+  gold.credit gate.credit
 
 formal-mutants: $(MUTANT_JOBS:%=$(MUTANT_BUILD)/%/status)
 	@grep -H . $^
@@ -247,6 +252,18 @@ formal-mutants-demo: $(MUTANT_DIR)/engine_done.sby $(MUTANT_DIR)/engine_done.tcl
 	grep 'failed assertion' $(MUTANT_BUILD)/engine_done_unguarded.log
 	$(MUTANT_DIR)/trace.py $(MUTANT_BUILD)/engine_done_unguarded/engine_0/trace.vcd rst_n abort start gold.state gold.active
 	@echo "formal-mutants-demo: the done proof failed without the start assumption, as it must"
+
+# Show the freed count proof failing once fab_clk may stop while the fabric reset is low.
+.PHONY: formal-mutants-reset-demo
+formal-mutants-reset-demo: $(MUTANT_DIR)/freed_sync_reset.sby $(MUTANT_DIR)/freed_sync_reset.tcl \
+  $(MUTANT_DIR)/freed_sync_reset.sv $(MUTANT_COMMON)
+	@mkdir -p $(MUTANT_BUILD)
+	cd $(MUTANT_DIR) && ! sby -f -d $(MUTANT_BUILD)/freed_sync_reset_unclocked freed_sync_reset.sby unclocked \
+	  > $(MUTANT_BUILD)/freed_sync_reset_unclocked.log 2>&1
+	grep '^FAIL' $(MUTANT_BUILD)/freed_sync_reset_unclocked/status
+	grep 'failed assertion' $(MUTANT_BUILD)/freed_sync_reset_unclocked.log
+	$(MUTANT_DIR)/trace.py $(MUTANT_BUILD)/freed_sync_reset_unclocked/engine_0/trace.vcd $(TRACE_freed_sync_reset)
+	@echo "formal-mutants-reset-demo: the freed count proof failed without the clock in reset, as it must"
 
 # Proof that no staging ring is written while full, for any stream input, reset and clock timing, with
 # a cover that shows the ring filling to its last beat. The proof names one ring (RING, 2 by default).
@@ -313,8 +330,8 @@ four-state-demo: $(SYNTH_DIR)/edec.v
 .PHONY: bench-four-state bench-four-state-demo
 BENCH_FOUR_STATE_DIR := $(CHECK_DIR)/bench_four_state
 
-# The bench and RTL of the release: the frozen sources with the status count ECO's patches.
-BENCH_DESIGN ?= $(FRAME_COUNT_DIR)/design.json
+# The bench and RTL of the release: the frozen sources with the status count and error clear patches.
+BENCH_DESIGN ?= $(ERROR_CLEAR_DIR)/design.json
 
 bench-four-state: $(BENCH_DESIGN)
 	BENCH_FOUR_STATE_SIM="$(BENCH_FOUR_STATE_SIM)" scripts/bench_four_state.py --design $(BENCH_DESIGN) \
@@ -439,10 +456,10 @@ exception-endpoints-demo: scripts/exception_endpoints.tcl
 .PHONY: signoff signoff-edec signoff-edec_rev2 own-checks outline outline-rev2 scan-shift-rev2 clock-report-rev2
 SIGNOFF_FLAGS ?=
 
-signoff: frame-count
+signoff: error-clear
 	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2; status=$$?; \
-	  $(MAKE) own-checks frame-count-masks LAYOUT_DIR=$(FRAME_COUNT_EDEC) LAYOUT_REV2_DIR=$(FRAME_COUNT_REV2) \
-	    FOUR_STATE_NETLIST=$(FRAME_COUNT_SYNTH)/edec.v FOUR_STATE_SOURCES=$(FRAME_COUNT_SRC) && exit $$status
+	  $(MAKE) own-checks error-clear-masks LAYOUT_DIR=$(ERROR_CLEAR_EDEC) LAYOUT_REV2_DIR=$(ERROR_CLEAR_REV2) \
+	    FOUR_STATE_NETLIST=$(ERROR_CLEAR_SYNTH)/edec.v FOUR_STATE_SOURCES=$(ERROR_CLEAR_SRC) && exit $$status
 
 signoff-edec signoff-edec_rev2: signoff-%:
 	@mkdir -p $(BUILD)/signoff
@@ -518,11 +535,11 @@ views: $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_
 	if [ -f $(VIEW_PINS) ]; then cp $(VIEW_PINS) $(VIEWS_DIR)/; else echo "views: no $(VIEW_PINS), so the views hold no pin file"; fi
 	DEF=$(VIEW_FLOW_DIR)/final.def $(OPENROAD) flow/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/check.log
 
-# Both revisions of the release, the status count ECO's layouts, each with its pin file. Each names
+# Both revisions of the release, the error clear ECO's layouts, each with its pin file. Each names
 # its layout folder in VIEW_FLOW_DIR, not FLOW_DIR, so that the flow rules never rebuild into it.
-views-all: pins pins-rev2 $(FRAME_COUNT_SYNTH)/edec.v
-	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(FRAME_COUNT_EDEC) SYNTH_NETLIST=$(FRAME_COUNT_SYNTH)/edec.v
-	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(FRAME_COUNT_REV2) SYNTH_NETLIST=$(FRAME_COUNT_SYNTH)/edec.v \
+views-all: pins pins-rev2 $(ERROR_CLEAR_SYNTH)/edec.v
+	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(ERROR_CLEAR_EDEC) SYNTH_NETLIST=$(ERROR_CLEAR_SYNTH)/edec.v
+	$(MAKE) views PINS_REQUIRED=1 VIEW_FLOW_DIR=$(ERROR_CLEAR_REV2) SYNTH_NETLIST=$(ERROR_CLEAR_SYNTH)/edec.v \
 	  VIEW_NAME=edec_rev2
 
 # Show the constraint check failing on a copy of the functional slow SDC with one crossing's
