@@ -12,7 +12,12 @@ Findings 21 to 33 come from a review of the changes of release 1.2 (the clock
 tree's gate placement, the ungated merge bank, the spare cells and the status
 count change) by a reviewer who had no part in them and read only the
 requirements, the specification and the interface specification. It found no
-fault of high severity.
+fault of high severity. Findings 34 to 36 come from the review of the plan of
+release 1.3, which first cleared ``status_error`` at each configuration take.
+Findings 37 to 40 come from a review of the release 1.3 change, made while it
+was being written by a reviewer who had no part in it, who read the RTL, the
+interface specification and the layout patch and simulated the cases. Finding
+41 was found while the testbench was written for that change.
 Every fix is now part of the specification and the interface specification.
 
 Bench runs are named as in the specification (Scan and test). The two
@@ -308,6 +313,100 @@ resets.
      - The specification names the 18 gates fed from ``hdr_ready`` and gives
        power as the reason.
      - specification
+     - closed
+   * - 34
+     - With frames back to back, the configuration of frame *N* + 1 is taken
+       one cycle after frame *N* closes, so a plan that cleared
+       ``status_error`` at each take wiped frame *N*'s error two cycles after
+       ``status_frames`` counted it. Firmware that reads at frame boundaries
+       never saw it, and a key frame's take erased a configuration error.
+     - high
+     - Firmware orders the clear after it has read the flag: a reset of
+       ``fab_rst_n`` alone clears it, which already aborts the frame and
+       keeps ``status_frames``.
+     - ``reset_fab`` (an error, then four frames back to back with the flag
+       held, then the fabric reset), ``reset_both`` (each protocol error
+       cleared by the fabric reset)
+     - closed
+   * - 35
+     - The input runs up to three bursts a ring and one configuration ahead of
+       decoding, and a fabric error crosses in three stages, faster than a
+       configuration reaches its take. A clear at the take erased errors of
+       input sent after the configuration.
+     - high
+     - The fabric reset clears the input side, returns the error toggle to
+       zero and masks ``stream_error`` while it lasts, so it comes before, in
+       stream order, every error of input sent after it. The interface
+       specification (Error recovery) gives the boundary cycle by cycle.
+     - ``reset_fab`` (a burst of 17 beats, the first after the reset, must be
+       seen to set the flag), ``reset_both`` (a reserved ``s_axis_tdest`` 0.5
+       to 5.5 ``fab_clk`` cycles before the reset, and the aborted frame's
+       decode error, never show after the clear)
+     - closed
+   * - 36
+     - The ECO stage could not apply a patch that takes a spare: a spare's
+       output has no net, the stage connected pins only to existing nets, a
+       new net would break the check that holds other wires, the freed tie net
+       had no timed path, and the timed endpoints were fixed to
+       ``status_frames``.
+     - high
+     - The stage (``eco/apply.tcl``) creates nets, checks the lines in order
+       so that no pin changes net without a line, routes the new nets and the
+       freed tie nets as changed nets while every other net stays held, times
+       each changed net and the changed registers at slow and fast, and the
+       patch is derived for each revision.
+     - ``make error-clear`` on both revisions, ``make
+       error-clear-patch-demo``
+     - closed
+   * - 37
+     - The release 1.2 testbench requires the flag to survive a reset of
+       ``fab_rst_n`` alone, so ``reset_both`` stops on the new RTL with
+       "status_error cleared by fab_rst_n alone", and no check covered the
+       new behaviour.
+     - high
+     - The testbench patch of release 1.3 turns that check round and adds the
+       checks of findings 34 and 35, the error in the cycle the reset is first
+       seen and ``rst_n`` inside the fabric reset.
+     - ``reset_both``, ``reset_fab``, and ``make error-clear-bench-demo``, in
+       which each new check fails on the release 1.2 RTL or on a mutant
+     - closed
+   * - 38
+     - A partition count decoded in cycle *S* shows on ``hdr_error`` in cycle
+       *S* + 1, so "no error from the abort on" was one cycle off.
+     - low
+     - The interface specification says that the header decoder reports no
+       error after cycle *S* + 1, and names the partition count check as the
+       one decode error. The flag is masked until cycle *E* − 1.
+     - ``reset_both`` (the reset swept from 6 cycles before to 2 after the
+       decode error)
+     - closed
+   * - 39
+     - An error accepted up to about 20 ns before a second fabric reset never
+       sets the flag, against "an error in input accepted after the reset
+       always sets the flag".
+     - low
+     - The interface specification counts such an error as input before the
+       later reset, which drops it.
+     - interface specification
+     - closed
+   * - 40
+     - A synchronizer releases on the third edge when the pin changes close to
+       an edge, against "two edges after the pin rises".
+     - low
+     - The interface specification says two or three edges, in Resets and in
+       Error recovery.
+     - interface specification
+     - closed
+   * - 41
+     - The recovery sequence let the DMA stop at any beat. A beat on offer stays
+       on offer, and after the reset it starts a packet, so a DMA stopped inside
+       a packet lost the configuration of its restart without an error. In
+       discard mode a reserved ``s_axis_tdest`` sets no error, against "always
+       sets the flag".
+     - medium
+     - The DMA stops after a beat with ``s_axis_tlast``, and errors count from
+       the key frame's configuration that ends discard mode.
+     - ``reset_fab`` (the DMA stopped on a burst's last beat before the reset)
      - closed
 
 The bench rows pass in all twelve bench runs under the sign-off command, with

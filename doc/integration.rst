@@ -301,6 +301,54 @@ this release with spare cells. Against release 1.1, redo these:
 The pin comparison between the revisions still shows no moved pin on the north,
 south and west edges.
 
+Release 1.3
+===========
+
+Release 1.3 changes one behaviour at the ports: a reset of ``fab_rst_n`` alone
+now clears ``status_error`` as well as aborting the frame in progress
+(interface specification, Error recovery). ``rst_n`` clears it as before, and
+``status_frames``, ``status_busy`` and every record are unchanged. Firmware
+that recovers from an error uses this sequence:
+
+#. Read ``status_error`` = 1.
+#. Stop the DMA after a beat with ``s_axis_tlast``.
+#. Hold ``fab_rst_n`` low for at least 160 ns, then release it. The flag reads
+   0 from about four ``clk`` cycles after the pin falls.
+#. Wait for ``status_busy`` = 0, which needs the prefetch and reconstruction
+   to accept the aborted frame's ``ABORTED`` records.
+#. Restart the DMA from a key frame.
+
+Errors in the input and the frame that the reset aborts never show after the
+clear, and errors in input sent after the key frame's configuration always
+set the flag again. Firmware that relied on the flag surviving a fabric reset
+must read it before the reset.
+
+The change was made on metal alone, with one spare ``sg13g2_nor2b_1`` in each
+revision, on the base layers of release 1.2. Against release 1.2, redo these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - What changed
+   * - netlists
+     - the final netlists (``.v``, ``_pg.v``), in which the spare cell now
+       drives the flag's register, and the functional netlist, which is
+       synthesized from the changed RTL
+   * - SPEF
+     - every corner, for the four nets that were routed again
+   * - timing
+     - the Liberty models and SDC are made again from the new layout. No port
+       arc changes, because the new gate lies between two registers
+   * - GDS
+     - the whole layout. Only metal and via masks differ from the base layers
+       and from release 1.2 (``eco/error_clear``)
+   * - LEF
+     - unchanged
+   * - pin files
+     - unchanged: every pin of each revision equals release 1.0's
+
 Duties of the neighbours
 ========================
 
