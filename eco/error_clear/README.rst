@@ -37,6 +37,8 @@ File                      Content
 ``patch_edec_rev2.tsv``   ``disconnect`` and ``connect`` with the instance, pin and net
 ``settings.tcl``          the layout and patch of each revision for the ECO stage, and the
                           register it times
+``unroute_net.tcl``       a copy of a layout with one net's wires removed, for the stage's
+                          demonstration
 ========================  ========================================================================
 
 Steps
@@ -61,7 +63,10 @@ Steps
    each changed net and the timing through it and into the flag's register at the slow and fast
    corners. ``make error-clear-patch-demo`` shows the stage refusing a patch that takes the
    cluster's spare ``sg13g2_and2_1`` without freeing its inputs from the low tie, which would
-   change that tie net without a line for it.
+   change that tie net without a line for it. ``make error-clear-held-demo`` shows its hold on the
+   other nets failing: on a copy of the release 1.2 layout in which the output net of
+   ``status_busy``'s register (``net13260``) has lost its wires (``unroute_net.tcl``), the router
+   routes that net, which the patch does not list, and the stage stops.
 #. ``make error-clear-masks`` compares each revision's GDS with its base's and with its release
    1.2 GDS, layer by layer (``scripts/compare_gds_layers.py``), and fails if any layer other than
    a metal or via layer differs.

@@ -7,7 +7,8 @@ ERROR_CLEAR_REV2 := $(ERROR_CLEAR_DIR)/edec_rev2
 ERROR_CLEAR_SCRIPTS := eco/apply.tcl eco/error_clear/settings.tcl
 ERROR_CLEAR_GAINS := register u_fab_rst_to_clk.stage[1], port test_mode
 
-.PHONY: error-clear-synth error-clear-cones error-clear error-clear-masks error-clear-patch-demo error-clear-cones-demo
+.PHONY: error-clear-synth error-clear-cones error-clear error-clear-masks error-clear-patch-demo error-clear-cones-demo \
+  error-clear-held-demo
 
 # the changed RTL, synthesized by the flow's own script and settings
 $(ERROR_CLEAR_SYNTH)/edec.v: $(ERROR_CLEAR_DIR)/design.json $(SDC_FILES) $(SYNTH_SCRIPTS)
@@ -75,3 +76,15 @@ error-clear-masks: $(FLOW_DIR)/final.gds $(REV2_DIR)/final.gds $(FRAME_COUNT_EDE
 	$(MAKE) compare-masks BASE_GDS=$(REV2_DIR)/final.gds ECO_GDS=$(ERROR_CLEAR_REV2)/final.gds MASKS_OUT=$(MASKS_DIR)/error_clear/edec_rev2_base
 	$(MAKE) compare-masks BASE_GDS=$(FRAME_COUNT_EDEC)/final.gds ECO_GDS=$(ERROR_CLEAR_EDEC)/final.gds MASKS_OUT=$(MASKS_DIR)/error_clear/edec_release12
 	$(MAKE) compare-masks BASE_GDS=$(FRAME_COUNT_REV2)/final.gds ECO_GDS=$(ERROR_CLEAR_REV2)/final.gds MASKS_OUT=$(MASKS_DIR)/error_clear/edec_rev2_release12
+
+# Show the stage's hold on the other nets failing: the good patch on a copy of the release 1.2 layout
+# in which one net far from the change, u_frame_ctrl.status_busy's output net, has lost its wires, so
+# the router must route a net that the patch does not list.
+error-clear-held-demo: $(FRAME_COUNT_EDEC)/final.odb $(ERROR_CLEAR_SCRIPTS)
+	@mkdir -p $(ERROR_CLEAR_DIR)/demo_held/base $(ERROR_CLEAR_DIR)/demo_held/logs
+	DEMO_IN=$(FRAME_COUNT_EDEC)/final.odb DEMO_OUT=$(ERROR_CLEAR_DIR)/demo_held/base/final.odb DEMO_NET=net13260 \
+	  $(PLACE_AND_ROUTE) eco/error_clear/unroute_net.tcl > $(ERROR_CLEAR_DIR)/demo_held/logs/unroute.log 2>&1
+	! FLOW_DIR=$(ERROR_CLEAR_DIR)/demo_held ECO_BASE_DIR=$(ERROR_CLEAR_DIR)/demo_held/base ECO_PATCH=eco/error_clear/patch_edec.tsv \
+	  ECO_SETTINGS=eco/error_clear/settings.tcl $(PLACE_AND_ROUTE) eco/apply.tcl > $(ERROR_CLEAR_DIR)/demo_held/logs/eco.log 2>&1
+	grep "nets outside the patch routed again (net13260)" $(ERROR_CLEAR_DIR)/demo_held/logs/eco.log
+	@echo "error-clear-held-demo: the stage failed on a net outside the patch that was routed again, as it must"
