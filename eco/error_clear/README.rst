@@ -104,3 +104,36 @@ ties left                       none on the spare; ``spare_c16_low`` keeps 27 of
 
 The register's scan input and scan enable are unchanged, so scan shift is unchanged. In test mode
 ``_05688_`` is 0 and the flag loads as before.
+
+Testbench
+---------
+
+The patch changes the bench only where the new behaviour needs it. Every protocol error of the
+error run but the first is now cleared by a reset of ``fab_rst_n`` alone, and each clear must keep
+the flag up to the second ``clk`` edge after ``fab_rst_n`` falls and show 0 from the fourth until
+64 cycles after ``s_axis_tready`` rises again. The new steps, which ``+clear_steps=NAME`` runs
+alone, are:
+
+=============  ================  ==================================================================
+Step           Run               Check
+=============  ================  ==================================================================
+``protocol``   ``reset_both``    each protocol error cleared by the fabric reset, and seen to set
+                                 the cleared flag again
+``seen``       ``reset_both``    a reserved ``s_axis_tdest`` 0.5 to 5.5 ``fab_clk`` cycles before
+                                 ``fab_rst_n`` falls never shows after the clear
+``decode``     ``reset_both``    a frame whose partition count differs from its configuration,
+                                 with the reset swept from 6 cycles before its error to 2 after:
+                                 the error never shows after the clear
+``rst_n``      ``reset_both``    ``rst_n`` one edge into the fabric reset clears the flag at once
+``frames``     ``reset_fab``     an error, then four frames back to back with the flag held, then
+                                 the DMA stopped after a burst's last beat and the fabric reset
+``rise``       ``reset_fab``     after the reset and a key frame's configuration, a first burst
+                                 of 17 beats must be seen to set the flag
+=============  ================  ==================================================================
+
+``make error-clear-bench-demo`` runs ``protocol``, ``seen``, ``decode``, ``frames`` and ``rise``
+alone on release 1.2's RTL, where each fails because the flag survives the fabric reset. Release
+1.2 passes the held flag, the ``rst_n`` check and the early-clear branch as release 1.3 must, so
+the target also runs them on three mutants of release 1.3's RTL (``tests/cases/mutants/``
+``error_frame_clear``, ``error_sync_reset`` and ``error_unsynced``), where each fails. The
+testbench's guide (``tb/README.rst`` in the patched copy) lists the checks and their messages.
