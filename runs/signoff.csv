@@ -8,11 +8,11 @@ edec,exceptions,20
 edec,hold_slack_ns,0.063509
 edec,max_delays_ns,58.169
 edec,period_ns,8.169
-edec,power_mw,40.6478
+edec,power_mw,40.6479
 edec,setup_slack_ns,0.381347
-edec,synth_cells,40546
+edec,synth_cells,40547
 edec,timed_endpoints,48212
-edec,wire_length_um,4.54252e+06
+edec,wire_length_um,4.54271e+06
 edec_rev2,bench_cycles_per_mb,337
 edec_rev2,cell_area_um2,1.11034e+06
 edec_rev2,core_area_um2,4.1447e+06
@@ -22,8 +22,8 @@ edec_rev2,exceptions,20
 edec_rev2,hold_slack_ns,0.108857
 edec_rev2,max_delays_ns,58.169
 edec_rev2,period_ns,8.169
-edec_rev2,power_mw,40.6312
-edec_rev2,setup_slack_ns,0.378107
-edec_rev2,synth_cells,40546
+edec_rev2,power_mw,40.6313
+edec_rev2,setup_slack_ns,0.378115
+edec_rev2,synth_cells,40547
 edec_rev2,timed_endpoints,48212
-edec_rev2,wire_length_um,4.51365e+06
+edec_rev2,wire_length_um,4.51384e+06
