@@ -339,13 +339,15 @@ revision, on the base layers of release 1.2. Against release 1.2, redo these:
    * - SPEF
      - every corner, for the four nets that were routed again
    * - timing
-     - the Liberty models and SDC are made again from the new layout. No port
-       arc changes, because the new gate lies between two registers
+     - the Liberty models and SDC, made again from the new layout. No port arc
+       changes, because the new gate lies between two registers, and no
+       Liberty value moved by more than 0.6 ps (run views13)
    * - GDS
-     - the whole layout. Only metal and via masks differ from the base layers
-       and from release 1.2 (``eco/error_clear``)
+     - the whole layout. Against the base layers and against release 1.2 only
+       the Metal2 to Metal4 and Via1 to Via3 masks differ (``eco/error_clear``,
+       run eco13)
    * - LEF
-     - unchanged
+     - unchanged, equal to release 1.2's
    * - pin files
      - unchanged: every pin of each revision equals release 1.0's
 

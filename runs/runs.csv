@@ -54,3 +54,9 @@ eco12_rev2,2026-12-25,55c2c28,whole sign-off (edec_rev2),0.378,0.000,0.109,0 in 
 masks12,2026-12-25,f71db9f,mask comparison of both revisions,,,,,,,make frame-count-masks in eco12's checkout after the fix: Metal2 Via1 Via2 Metal3 differ in both revisions (12 2 4 9 and 11 2 3 9 shapes); no other layer; PASS
 views12,2026-12-25,55c2c28,hand-off views of both revisions,,,,,,,make views-all on eco12's ECO layouts with the changed RTL's netlist: every view check passes; LEF equal to the base's
 release12,2026-12-25,f71db9f,release sign-off of both revisions,0.381,0.000,0.064,,0,1109700,signoff run --release in eco12's checkout: edec and edec_rev2 SIGNOFF PASS (31 checks each) with every recorded figure within 2%
+trial13,2026-12-25,1b48636,partial sign-off of both revisions (logic layout timing),0.381,0.000,0.064,,,1109700,working tree with the uncommitted release 1.3 patch and layouts: size structure placement antenna grid crossings parasitics electrical corners slack equiv clocks constrained sdc exceptions frozen macros rtl lvs passed on both; stopped during drc to free memory for eco13 (drc power ir routing goals not finished)
+bench13,2026-12-25,f65dd55,bench coverage and mutants of the release 1.3 bench,,,,,,,signoff --only bench then coverage and mutants on the RTL with both changes (working tree): 16 of 16 bench items; lines 99.222% branches 98.375%; mutants 26 of 30 (survivor 24 new: short proof out of time) and 19 of 20; error-clear-bench-demo: 5 checks fail on release 1.2 RTL and 3 on mutants
+eco13,2026-12-25,d3e0923,whole sign-off (edec),0.381,0.000,0.064,,0,1109700,error clear ECO on release 1.2's layout: SIGNOFF PASS with 30 checks and every goal; frozen against the base layers of base12 (0 cells added removed moved resized; 6 nets rerouted of which 4 in 1.3); spare_c16_nor2b_1 taken; equiv and rtl against the RTL with both changes; mutants 26 of 30
+eco13_rev2,2026-12-25,d3e0923,whole sign-off (edec_rev2),0.378,0.000,0.109,,0,1110337,error clear ECO on the cut base's release 1.2 layout: SIGNOFF PASS with 30 checks and every goal; 0 cells added removed moved resized; 6 nets rerouted; own checks and the four mask comparisons pass (Metal2 to Metal4 and Via1 to Via3 only)
+release13,2026-12-25,d3e0923,release sign-off of both revisions,0.381,0.000,0.064,,0,1109700,signoff run --release in eco13's checkout: edec and edec_rev2 SIGNOFF PASS (31 checks each) with every recorded figure within 2%
+views13,2026-12-25,d3e0923,hand-off views of both revisions,,,,,,,make views-all on eco13's layouts with the netlist of the RTL with both changes: every view check passes; LEF equal to release 1.2's; Liberty values within 0.6 ps of release 1.2's

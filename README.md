@@ -10,78 +10,100 @@ revisions of one netlist: `edec`, and `edec_rev2`, whose east 5% of the length g
 
 ![Routed layout of the second revision, at the same scale, spare clusters circled](doc/layout_rev2.png)
 
-The pictures show the routed revisions of release 1.2: the staging, flag and context SRAMs along the north edge, the
-four engines' probability SRAM pairs and the handoff ring along the south edge, and the logic band between them. The
-white circles mark the clusters of spare cells. The second revision is the first one cut by an ECO
-(`eco/rev2/README.rst`), and release 1.2's change of `status_frames` is a metal-only ECO on both
-(`eco/frame_count/README.rst`).
+The pictures show the routed revisions of release 1.3 (run `eco13`): the staging, flag and context SRAMs along the
+north edge, the four engines' probability SRAM pairs and the handoff ring along the south edge, and the logic band
+between them. The white circles mark the clusters of spare cells. The second revision is the first one cut by an ECO
+(`eco/rev2/README.rst`), and the changes of releases 1.2 and 1.3 are metal-only ECOs on both
+(`eco/frame_count/README.rst`, `eco/error_clear/README.rst`).
 
 ## Status
 
-Release 1.2 puts spare cells into the base layers of both revisions and then changes one behaviour on metal alone:
-`status_frames` counts only frames that close with `FRAME_END` (Kettledrum-EDEC interface, Status). Both revisions are
-**signed off**:
+Release 1.3 changes one more behaviour on metal alone, this time with a spare cell: a reset of `fab_rst_n` alone now
+clears `status_error`, so that firmware can clear the flag without a reset of the whole decoder (Kettledrum-EDEC
+interface, Error recovery). Both revisions are **signed off**:
 
-- The base layers were laid out again from the RTL of 41cfc79 with 99 clusters of 16 spare cells in the first revision
-  and 94 in the second (2.1% and 2.0% of the standard-cell area, every register within 146 um of a cluster), with the
-  merge's output bank left ungated and a rebuilt clock tree. Run `base12` (`make signoff SIGNOFF_FLAGS=--record` on a
-  clean clone of commit 6b1bf7f) ended in `SIGNOFF PASS` for both, with every goal (`runs/spares1.rst`,
-  `runs/skew1.rst`, `runs/base12.rst`).
-- The change is a patch of the frozen RTL and testbench in `eco/frame_count`, applied to a copy, and one pin moved
-  onto an existing net in each routed base, with no cell added, removed, moved or resized and only the two changed nets
-  routed again. Run `eco12` (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 55c2c28) ended in
-  `SIGNOFF PASS` for both revisions, with the frozen base layers, placement, clock tree, ports, pins and outline of
-  each base, and the equivalence and RTL checks against the changed RTL. Only the Metal2, Via1, Via2 and Metal3 masks
-  differ from the base's. `signoff run --release` passed on both (`runs/eco12.rst`, `runs/release12.rst`).
-- The `clk` skew is back below release 1.0's, 0.29 ns against 0.44 (0.68 in release 1.1), at 3.2 mW more power
-  than release 1.1, still under the goal of 44.7 mW. The outline, the 13 SRAMs and every pin of each revision equal
-  release 1.0's (`make compare-pins-release`), and the second revision shows 0 moved pins on the north, south and west
-  edges.
+- The change is a patch of the frozen RTL and testbench in `eco/error_clear`, applied after release 1.2's, and a patch
+  of each revision's release 1.2 layout that takes the spare `sg13g2_nor2b_1` of cluster `spare_c16`, 91 um from the
+  flag's register, creates one net, frees two spare inputs from their tie and routes four nets again, with no cell
+  added, removed, moved or resized. Run `eco13` (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+  d3e0923) ended in `SIGNOFF PASS` for both revisions, with the base layers, placement, clock tree, ports, pins and
+  outline held to run `base12`'s layouts, the equivalence and RTL checks against the RTL with both changes, and every
+  goal of release 1.2 (`runs/eco13.rst`). `signoff run --release` then passed on both (run `release13`, 31
+  checks each).
+- Only metal and via masks differ, against the base layers and against release 1.2: Metal2, Via1, Via2, Metal3, Via3
+  and Metal4 in both revisions. The new path into the flag's register has +4.44 ns of setup slack at the slow corner
+  and +0.35 ns of hold at the fast one (first revision), with 162 um more wire than before.
+- The testbench checks the new behaviour in its `reset_both` and `reset_fab` runs, and each new check was seen failing
+  on release 1.2's RTL or on a mutant (`make error-clear-bench-demo`). Coverage (lines 99.2%, branches 98.4%) and the
+  control mutants (19 of 20) are release 1.2's. The mutants over all modules are 26 of 30 against release 1.2's 27 of
+  30, above the bar of 85%: one mutant that sign-off's short proof set aside in release 1.2 now outlasts that proof's
+  time limit. A formal check proves that it changes no output (`tb/formal/mutants`, `freed_sync_reset`).
+- The outline, the 13 SRAMs and every pin of each revision equal release 1.0's (`make compare-pins-release`), and the
+  second revision shows 0 moved pins on the north, south and west edges.
 
 Open, and not part of the sign-off verdict:
 
-- The patch takes no spare cell, because the base netlist already carries the new enable on a net of its own. No spare
-  has been used or timed in a patch yet; the specification (Spare cells) says what using one takes.
+- One spare logic cell of each revision is in use. No spare register has been used or clocked yet; the specification
+  (Spare cells) says what that takes. The ECO stage's antenna stop has never been reached, since no changed net broke
+  the rule.
+- The mutants over all modules fell from 27 of 30 to 26 of 30 (see Status). The bench has no fabric reset with
+  `test_mode` at 1, and it reads the first and last cycles in which the `clk` side sees a fabric reset only through
+  their bounds at the ports.
 - The cell area is within 974 um2 (first revision) and 337 um2 (second) of its goal, release 1.0's area, with the
   spares counted.
 - Some register banks that the census shows would pay keep their multiplexers: every `fab_clk` register, the stream
   input's FIFO words and configuration, the frame configuration and the staging pointers, about 5 mW in all
   (`runs/gating1.rst`).
-- Mutant survivors (`tb/README.rst`, `runs/mutants3.rst`). Both draws pass their bars on the release's bench (default
-  27 of 30 and 19 of 20; no survivor in frame control). Of the survivors, one is killed only by the bench in four
-  states (an index that the sign-off's simulator wraps), four are proved by formal checks to change no output (the
-  ring-full compare among them, under the ring controller's own assumption that no empty ring is freed, run ring1),
-  the merge's take during an abort changes only `m_axis_tdata` while `m_axis_tvalid` is low, which the interface
-  leaves undefined, and three change only timing.
+- Mutant survivors (`tb/README.rst`, `runs/mutants3.rst`, `runs/eco13.rst`). Both draws pass their bars on the
+  release's bench (default 26 of 30 and 19 of 20; no survivor in frame control). Of the survivors, one is killed only
+  by the bench in four states (an index that the sign-off's simulator wraps), five are proved by formal checks to
+  change no output (the ring-full compare among them, under the ring controller's own assumption that no empty ring
+  is freed, run ring1, and the freed-count synchronizer without reset, under the rule that both clocks run during a
+  reset), the merge's take during an abort changes only `m_axis_tdata` while `m_axis_tvalid` is low, which the
+  interface leaves undefined, and three change only timing.
 - The three RC corners are the kit's one nominal extraction scaled by 1.12 and 0.88, the SRAMs are black boxes in
   LVS, and the power figures leave glitch power out; all three are sign-off's own notes.
 - The scan shift simulation holds both resets inactive, so reset edges during shift are not simulated.
 
-**RTL freeze**: the RTL in `rtl/` is frozen at commit 41cfc79, and `make` builds both bases from it. Release 1.2's
-change is a patch in `eco/frame_count` that `make` applies to a copy, which the sign-off, CI and the four-state bench
-read. The scan netlist of the frozen RTL at 50% starting utilization gave a die of 4,233.60 x 1,058.40 um (4.481
-mm2), which the specification's limits hold as a goal and the floorplan takes as fixed.
+**RTL freeze**: the RTL in `rtl/` is frozen at commit 41cfc79, and `make` builds both bases from it. The changes of
+releases 1.2 and 1.3 are patches in `eco/frame_count` and `eco/error_clear` that `make` applies in turn to a copy,
+which the sign-off, CI and the four-state bench read. The scan netlist of the frozen RTL at 50% starting utilization
+gave a die of 4,233.60 x 1,058.40 um (4.481 mm2), which the specification's limits hold as a goal and the floorplan
+takes as fixed.
 
-| target | specification | `edec` 1.2 (eco12, 55c2c28) | `edec_rev2` 1.2 (eco12, 55c2c28) | `edec` 1.1 (full10, 94afea8) | `edec_rev2` 1.1 (full10, 94afea8) | `edec` 1.0 (full5, ee64c3e) | `edec_rev2` 1.0 (full5, ee64c3e) |
-|---|---|---|---|---|---|---|---|
-| throughput, 1080p30 | at most 500 cycles a macroblock | 337 | 337 | 337 | 337 | 337 | 337 |
-| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0 | +0.381 ns | +0.378 ns | +0.489 ns | +0.478 ns | +0.333 ns | +0.375 ns |
-| hold, all corners | >= 0 | +0.064 ns | +0.109 ns | +0.089 ns | +0.094 ns | +0.083 ns | +0.099 ns |
-| fabric clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met | met |
-| scan shift | 25 MHz, eight chains | timed; 19,662 bits shift | timed; 19,662 bits shift | same | same | same | same |
-| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner | met | met | met | met |
-| port registers | within 300 ps of the clock's mean (500 ps beside an SRAM) | 198 ps | 206 ps | 239 ps (336 ps in shift) | 216 ps (319 ps in shift) | 175 ps | 204 ps |
-| clock | | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | 3.14 ns, 0.68 ns, 131 ps | 3.14 ns, 0.65 ns, 133 ps | 2.92 ns, 0.44 ns, 101 ps | 2.92 ns, 0.45 ns, 129 ps |
-| power, workload | 1.1 and 1.2: at most 44.7 mW | 40.6 mW | 40.6 mW | 37.5 mW | 37.5 mW | 63.8 mW | 63.8 mW |
-| cell area, spares counted | 1.1 and 1.2: at most release 1.0's | 1,109,700 um2 | 1,110,337 um2 | 1,069,797 um2 | 1,072,855 um2 | 1,110,674 um2 | 1,114,281 um2 |
-| size | about 32,000 cells (the limits plan 64,000) | 40,888 cells after synthesis of the frozen RTL (40,546 of the changed RTL) | same netlist | 40,354 | same netlist | 50,880 | same netlist |
-| spare cells | 1.2: about 2%, every register within about 150 um | 99 clusters, 1,584 cells, 146 um | 94 clusters, 1,504 cells, 146 um | none | none | none | none |
-| metal-only change | 1.2: no cell added, removed, moved or resized | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | | | | |
-| outline | 4:1, die at most 4,481,000 um2 | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | same | same | same | same |
-| late change | east 5% cut, N/S/W pins and SRAMs kept | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved |
-| static IR drop | under 3% per rail | 0.07% | 0.08% | 0.08% | 0.08% | 0.06% | 0.08% |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | same | same | same | same |
-| DRC and LVS | clean | clean | clean | clean | clean | clean | clean |
+| target | specification | `edec` 1.3 (eco13, d3e0923) | `edec_rev2` 1.3 (eco13, d3e0923) | `edec` 1.2 (eco12, 55c2c28) | `edec_rev2` 1.2 (eco12, 55c2c28) | `edec` 1.1 (full10, 94afea8) | `edec_rev2` 1.1 (full10, 94afea8) | `edec` 1.0 (full5, ee64c3e) | `edec_rev2` 1.0 (full5, ee64c3e) |
+|---|---|---|---|---|---|---|---|---|---|
+| throughput, 1080p30 | at most 500 cycles a macroblock | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 |
+| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0 | +0.381 ns | +0.378 ns | +0.381 ns | +0.378 ns | +0.489 ns | +0.478 ns | +0.333 ns | +0.375 ns |
+| hold, all corners | >= 0 | +0.064 ns | +0.109 ns | +0.064 ns | +0.109 ns | +0.089 ns | +0.094 ns | +0.083 ns | +0.099 ns |
+| fabric clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met | met |
+| scan shift | 25 MHz, eight chains | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | same | same | same | same |
+| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met | met | met | met |
+| port registers | within 300 ps of the clock's mean (500 ps beside an SRAM) | 198 ps | 206 ps | 198 ps | 206 ps | 239 ps (336 ps in shift) | 216 ps (319 ps in shift) | 175 ps | 204 ps |
+| clock | | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | 3.14 ns, 0.68 ns, 131 ps | 3.14 ns, 0.65 ns, 133 ps | 2.92 ns, 0.44 ns, 101 ps | 2.92 ns, 0.45 ns, 129 ps |
+| power, workload | 1.1 to 1.3: at most 44.7 mW | 40.6 mW | 40.6 mW | 40.6 mW | 40.6 mW | 37.5 mW | 37.5 mW | 63.8 mW | 63.8 mW |
+| cell area, spares counted | 1.1 to 1.3: at most release 1.0's | 1,109,700 um2 | 1,110,337 um2 | 1,109,700 um2 | 1,110,337 um2 | 1,069,797 um2 | 1,072,855 um2 | 1,110,674 um2 | 1,114,281 um2 |
+| size | about 32,000 cells (the limits plan 64,000) | 40,547 cells after synthesis of the RTL with both changes | same netlist | 40,888 cells after synthesis of the frozen RTL (40,546 of the changed RTL) | same netlist | 40,354 | same netlist | 50,880 | same netlist |
+| spare cells | 1.2 and 1.3: about 2%, every register within about 150 um | 99 clusters, 1,584 cells, 146 um; 1 cell in use | 94 clusters, 1,504 cells, 146 um; 1 cell in use | 99 clusters, 1,584 cells, 146 um | 94 clusters, 1,504 cells, 146 um | none | none | none | none |
+| metal-only change | 1.2 and 1.3: no cell added, removed, moved or resized | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | | | | |
+| outline | 4:1, die at most 4,481,000 um2 | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | same | same | same | same |
+| late change | east 5% cut, N/S/W pins and SRAMs kept |  | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved |
+| static IR drop | under 3% per rail | 0.07% | 0.08% | 0.07% | 0.08% | 0.08% | 0.08% | 0.06% | 0.08% |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | same | same | same | same |
+| DRC and LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+
+## Release 1.3
+
+Release 1.3 holds both revisions at the figures of run `eco13`, whose layouts were built from commit d3e0923 on the
+base layers of run `base12` and the release 1.2 layouts of run `eco12`, both rebuilt byte-identical. This section and
+the release's figures were committed after that run. From d3e0923 to the release's checkout the commits change no
+file that a layout is built from: they add a demonstration of the ECO stage's hold on the other nets, records,
+pictures and guides. `signoff run --release` passed on both configurations in eco13's checkout (run `release13`, 31
+checks each, every recorded figure within its 2%). The views of both revisions were made again from eco13's layouts
+(`make views-all`, run `views13`): every view check passed, the LEF equals release 1.2's, and no Liberty value moved by
+more than 0.6 ps. The integration guide (Release 1.3) gives the firmware's recovery sequence and what integration must
+redo: netlists, SPEF, timing and GDS, with no LEF or pin change. `make signoff` on a clean clone of the release's
+checkout is run `final13`, recorded below once it has run.
 
 ## Release 1.2
 
@@ -93,6 +115,12 @@ pictures and guides. `signoff run --release` passed on both configurations in ec
 (run `release12`, 31 checks each). The views of both revisions were made again from eco12's layouts (`make views-all`, run `views12`), and the
 integration guide (Release 1.2) says what integration must redo: netlists, SPEF, timing and GDS, with no LEF or pin change against the
 base.
+
+No end-to-end `make signoff` of release 1.2 has exited 0. Run eco12's `make signoff` passed both sign-offs and the own
+checks, then stopped with exit 2 at its last step, the mask comparison, because no step had merged the bases' GDS
+files. Commit f71db9f fixed that, and only `make frame-count-masks` was run again after the fix, in the same checkout,
+where it passed. Release 1.3's end-to-end run (see Release 1.3) builds release 1.2's layouts on the way, byte-identical
+to eco12's, but signs off release 1.3's.
 
 ## Release 1.1
 
@@ -135,6 +163,9 @@ the design off.
 | `make rev2` | the second revision by ECO on the first one's routed layout, to `build/rev2/flow/final.gds` |
 | `make frame-count` | release 1.2's status count ECO: the patched copy of the RTL and testbench, its synthesis, the cone comparison and the patch on both routed bases, to `build/frame_count/edec*/final.gds` (`eco/frame_count/README.rst`) |
 | `make frame-count-masks` | the masks that the ECO changes in each revision, against its base |
+| `make error-clear` | release 1.3's error clear ECO: the patched copy (both changes), its synthesis, the cone comparison and the patch on both release 1.2 layouts, to `build/error_clear/edec*/final.gds` (`eco/error_clear/README.rst`) |
+| `make error-clear-masks` | the masks that release 1.3 changes in each revision, against its base and against release 1.2 |
+| `make error-clear-bench-demo`, `error-clear-cones-demo`, `error-clear-patch-demo`, `error-clear-held-demo` | release 1.3's own checks seen failing: the new bench checks on release 1.2's RTL or a mutant, the cone comparison on an unchanged cone, the ECO stage on a patch that changes an unlisted net and on a net outside the patch that was routed again |
 | `make spare-report`, `spare-report-rev2` | the spare cells of each routed revision by type and region, and each register's distance to a cluster |
 | `make views-all` | the hand-off views of both revisions in `build/views/edec` and `build/views/edec_rev2`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC by mode and corner, timing reports and the pin file |
 | `make pins pins-rev2 compare-pins` | the pin files of both revisions in `pins/` and their comparison |
@@ -143,7 +174,7 @@ the design off.
 | `make power-breakdown`, `power-breakdown-rev2` | power by unit and class from a whole sign-off's power table |
 | `make census` | the register census of the workload: flops by enable, bank width and enable share (`CENSUS_RECORD=build/synth/registers.tsv` marks the gated bits) |
 | `make exception-endpoints` | the endpoints that each timing exception takes, by mode |
-| `make signoff` | both revisions' bases and the status count ECO to GDS, the whole sign-off of each revision's ECO layout, then the own checks on each, the power breakdown, the pin comparisons and the mask comparison |
+| `make signoff` | both revisions' bases and both ECOs to GDS, the whole sign-off of each revision's release 1.3 layout, then the own checks on each, the power breakdown, the pin comparisons and the mask comparisons |
 | `make layout-picture`, `layout-picture-rev2`, `congestion-picture` | the pictures above and `doc/congestion.png` |
 
 Build results go under `build/`, which you can make a link to a larger disk. Two whole sign-offs side by side took up
@@ -160,7 +191,9 @@ to 33 GB of memory here.
 | `constraints/` | SDC by mode, and the constraints that synthesis alone reads |
 | `flow/` | layout stages in Tcl |
 | `eco/rev2/` | the second revision's ECO and its make rules |
-| `eco/frame_count/` | release 1.2's status count ECO: patches of the RTL and testbench, the patch lists of both revisions and its stage |
+| `eco/apply.tcl`, `eco/cones.py` | the ECO stage that applies a patch list to a routed layout, and the cone comparison, shared by the changes after the freeze |
+| `eco/frame_count/` | release 1.2's status count ECO: patches of the RTL and testbench, and the patch lists of both revisions |
+| `eco/error_clear/` | release 1.3's error clear ECO: patches of the RTL and testbench, and the patch lists of both revisions |
 | `pins/` | the pin files of both revisions, generated from their routed layouts |
 | `tools/` | the tool-specific scripts and make include |
 | `scripts/` | the project's own checks |
