@@ -60,3 +60,4 @@ eco13,2026-12-25,d3e0923,whole sign-off (edec),0.381,0.000,0.064,,0,1109700,erro
 eco13_rev2,2026-12-25,d3e0923,whole sign-off (edec_rev2),0.378,0.000,0.109,,0,1110337,error clear ECO on the cut base's release 1.2 layout: SIGNOFF PASS with 30 checks and every goal; 0 cells added removed moved resized; 6 nets rerouted; own checks and the four mask comparisons pass (Metal2 to Metal4 and Via1 to Via3 only)
 release13,2026-12-25,d3e0923,release sign-off of both revisions,0.381,0.000,0.064,,0,1109700,signoff run --release in eco13's checkout: edec and edec_rev2 SIGNOFF PASS (31 checks each) with every recorded figure within 2%
 views13,2026-12-25,d3e0923,hand-off views of both revisions,,,,,,,make views-all on eco13's layouts with the netlist of the RTL with both changes: every view check passes; LEF equal to release 1.2's; Liberty values within 0.6 ps of release 1.2's
+final13,2026-12-25,4e2b6a1,make signoff end to end (both revisions),0.381,0.000,0.064,,0,1109700,release 1.3's checkout on a clean clone: every final DEF byte-identical to eco13's; edec and edec_rev2 SIGNOFF PASS (31 checks each with the record check; 91 of 92 figures equal to eco13's); own checks and the four mask comparisons pass; exit 0 after 90 minutes

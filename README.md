@@ -29,7 +29,8 @@ interface, Error recovery). Both revisions are **signed off**:
   d3e0923) ended in `SIGNOFF PASS` for both revisions, with the base layers, placement, clock tree, ports, pins and
   outline held to run `base12`'s layouts, the equivalence and RTL checks against the RTL with both changes, and every
   goal of release 1.2 (`runs/eco13.rst`). `signoff run --release` then passed on both (run `release13`, 31
-  checks each).
+  checks each), and `make signoff` on a clean clone of the release's checkout, 4e2b6a1, exited 0 with the same
+  figures (run `final13`).
 - Only metal and via masks differ, against the base layers and against release 1.2: Metal2, Via1, Via2, Metal3, Via3
   and Metal4 in both revisions. The new path into the flag's register has +4.44 ns of setup slack at the slow corner
   and +0.35 ns of hold at the fast one (first revision), with 162 um more wire than before.
@@ -94,7 +95,8 @@ takes as fixed.
 
 ## Release 1.3
 
-Release 1.3 holds both revisions at the figures of run `eco13`, whose layouts were built from commit d3e0923 on the
+Check out commit 4e2b6a1 for release 1.3: it holds this section and the release's figures, and the commits after it
+only name it here and record run `final13`. Release 1.3 holds both revisions at the figures of run `eco13`, whose layouts were built from commit d3e0923 on the
 base layers of run `base12` and the release 1.2 layouts of run `eco12`, both rebuilt byte-identical. This section and
 the release's figures were committed after that run. From d3e0923 to the release's checkout the commits change no
 file that a layout is built from: they add a demonstration of the ECO stage's hold on the other nets, records,
@@ -104,6 +106,11 @@ checks each, every recorded figure within its 2%). The views of both revisions w
 more than 0.6 ps. The integration guide (Release 1.3) gives the firmware's recovery sequence and what integration must
 redo: netlists, SPEF, timing and GDS, with no LEF or pin change. `make signoff` on a clean clone of the release's
 checkout is run `final13`, recorded below once it has run.
+
+Run `final13`, `make signoff` on a clean clone of 4e2b6a1, exited 0 after 90 minutes. It rebuilt every layout
+byte-identical to eco13's, and both sign-offs passed with 31 checks each, their record check included: every figure
+equals eco13's but the bench's simulation time. The own checks and the four mask comparisons passed
+(`runs/final13.rst`).
 
 ## Release 1.2
 
