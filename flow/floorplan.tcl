@@ -108,28 +108,31 @@ set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
 set macro_east [expr {(1.0 - $east_strip) * $full_width - $margin_x - $macro_halo}]
 
-# south row, west to east: outlet, engine 0, outlet, engine 1, outlet, handoff, pin gap, engine 2, outlet, engine 3, outlet
+# south row, west to east: outlet, each engine pair with the outlet after it, and in the order
+# of the settings the south pin gap and any other macro of the row
 set x [expr {$core_left + $outlet_width}]
-foreach engine {0 1 handoff gap 2 3} {
-  if {$engine eq "gap"} {
+set south_macros {}
+foreach part $south_row {
+  if {$part eq "gap"} {
     set south_gap_left $x
     set x [expr {$x + $south_gap}]
     set south_gap_right $x
     continue
   }
-  if {$engine eq "handoff"} {
-    set handoff [find_macro u_handoff]
-    set x [place_at $handoff $x $core_bottom MX]
+  if {![string is integer $part]} {
+    set macro [find_macro $part]
+    set x [place_at $macro $x $core_bottom MX]
+    lappend south_macros $macro
     continue
   }
-  set low [find_macro "u_engine\[$engine\]" u_prob_lo]
+  set low [find_macro "u_engine\[$part\]" u_prob_lo]
+  set high [find_macro "u_engine\[$part\]" u_prob_hi]
   set x [place_at $low $x $core_bottom MX]
-  place_at [find_macro "u_engine\[$engine\]" u_prob_hi] [expr {$x - [width_of $low]}] \
-    [expr {$core_bottom + [height_of $low] + $channel_height}] MX
+  place_at $high [expr {$x - [width_of $low]}] [expr {$core_bottom + [height_of $low] + $channel_height}] MX
+  lappend south_macros $low $high
   set x [expr {$x + $outlet_width}]
 }
 set south_row_east $x
-set high [find_macro "u_engine\[3\]" u_prob_hi]
 puts [format "floorplan: south row ends at %.2f um, macros must end by %.2f um" $south_row_east $macro_east]
 if {$south_row_east - $outlet_width > $macro_east} {
   error "floorplan: the south row does not fit west of the east strip"
@@ -141,21 +144,36 @@ proc top_row {inst} {
   expr {$margin_y + floor(($core_top - [height_of $inst] - $margin_y) / $row_height) * $row_height}
 }
 
-# north row, at the top of the core, pins facing south
-set stage_lo [find_macro u_stage_lo]
-set stage_hi [find_macro u_stage_hi]
-set flag_queue [find_macro u_flag_queue]
-set ctx_above [find_macro u_ctx_above]
-set north_gap_left [place_at $stage_lo $core_left [top_row $stage_lo] R0]
-set stage_hi_right [place_at $stage_hi [expr {$north_gap_left + $north_gap}] [top_row $stage_hi] R0]
-set north_gap_right [expr {$stage_hi_right - [width_of $stage_hi]}]
-
-# The header decoder's context memory closes the row at the east limit, and the flag queue sits midway.
-set ctx_left [expr {$macro_east - [width_of $ctx_above]}]
-set ctx_left [expr {$margin_x + floor(($ctx_left - $margin_x) / $site_width) * $site_width}]
-place_at $ctx_above $ctx_left [top_row $ctx_above] R0
-set flag_left [expr {($stage_hi_right + $ctx_left - [width_of $flag_queue]) / 2.0}]
-place_at $flag_queue $flag_left [top_row $flag_queue] R0
+# North row, at the top of the core, pins facing south: from the west in order, with the north
+# pin gap where the settings put it, then the last macro at the east limit and the one before it
+# midway between its neighbours.
+set north_macros [lmap part $north_row {expr {$part eq "gap" ? [continue] : [find_macro $part]}}]
+set x $core_left
+foreach part [lrange $north_row 0 end-2] {
+  if {$part eq "gap"} {
+    set north_gap_left $x
+    set x [expr {$x + $north_gap}]
+    set north_gap_right $x
+    continue
+  }
+  set macro [find_macro $part]
+  set after_gap [expr {$part eq [lindex $north_row [lsearch $north_row gap]+1]}]
+  if {$x > $core_left && !$after_gap} {
+    set x [expr {$x + 2.0 * $macro_halo}]
+  }
+  set x [place_at $macro $x [top_row $macro] R0]
+  if {$after_gap} {
+    set north_gap_right [expr {$x - [width_of $macro]}]
+  }
+}
+set west_right $x
+set last [find_macro [lindex $north_row end]]
+set middle [find_macro [lindex $north_row end-1]]
+set last_left [expr {$macro_east - [width_of $last]}]
+set last_left [expr {$margin_x + floor(($last_left - $margin_x) / $site_width) * $site_width}]
+place_at $last $last_left [top_row $last] R0
+set middle_left [expr {($west_right + $last_left - [width_of $middle]) / 2.0}]
+place_at $middle $middle_left [top_row $middle] R0
 
 # Give the edge of a group of macros in microns: the lowest bottom or the highest top.
 proc row_edge {insts edge} {
@@ -163,8 +181,8 @@ proc row_edge {insts edge} {
   set values [lmap inst $insts {expr {($edge eq "bottom" ? [[$inst getBBox] yMin] : [[$inst getBBox] yMax]) / double($dbu)}}]
   expr {$edge eq "bottom" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}
 }
-set north_row_bottom [row_edge [list $stage_lo $stage_hi $flag_queue $ctx_above] bottom]
-set south_row_top [row_edge [list $high $handoff] top]
+set north_row_bottom [row_edge $north_macros bottom]
+set south_row_top [row_edge $south_macros top]
 puts [format "floorplan: logic band from y %.2f to %.2f um" $south_row_top $north_row_bottom]
 
 # keep rows off the macro edges
@@ -231,11 +249,11 @@ proc ports_of {args} {
   return $names
 }
 
-# north: the stream DMA in the gap between the staging memories
+# north: the stream DMA in the north pin gap
 place_group [ports_of s_axis_tdata s_axis_tvalid s_axis_tlast s_axis_tdest s_axis_tready dma_req] north $pin_layer_ns \
   [expr {($north_gap_left + $north_gap_right) / 2.0}] $pin_pitch_ns
 
-# south: the coefficient stream in the gap beside u_handoff
+# south: the coefficient stream in the south pin gap
 place_group [ports_of m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tready] south $pin_layer_ns \
   [expr {($south_gap_left + $south_gap_right) / 2.0}] $pin_pitch_ns
 

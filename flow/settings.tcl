@@ -22,7 +22,7 @@ proc kit_view {folder file} {
 }
 
 # inputs and results
-set netlist build/synth/edec.v
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/edec.v"}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set sdc_func constraints/edec_func.sdc
 set threads 6
@@ -44,6 +44,11 @@ set outlet_width 100.0
 set channel_height 60.0
 set north_gap 160.0
 set south_gap 140.0
+
+# Macro rows from the west: engine pairs by number, the south pin gap, the north pin gap. In the
+# north row the last macro closes the row at the east limit and the one before it sits midway.
+set south_row {0 1 u_handoff gap 2 3}
+set north_row {u_stage_lo gap u_stage_hi u_flag_queue u_ctx_above}
 
 # pins
 set pin_layer_ns Metal2
@@ -113,6 +118,7 @@ set spare_prefix spare
 set spare_pitch 200.0
 set spare_edge 25.0
 set spare_reach 150.0
+set spare_split_rows 0
 set spare_mix {
   sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_8 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1
   sg13g2_nor2b_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xnor2_1 sg13g2_mux2_2 sg13g2_dlygate4sd3_1
@@ -149,3 +155,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set rc_file $platform/setRC.tcl
 set rcx_rules $platform/IHP_rcx_patterns.rules
+
+# A configuration other than edec, named by FLOW_CONFIG, changes some of the settings above.
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+  source flow/$::env(FLOW_CONFIG).tcl
+}

@@ -70,6 +70,22 @@ set band_height [expr {$band_top - $band_bottom}]
 set levels [list [expr {($core_bottom + $band_bottom) / 2.0}] \
   [expr {$band_bottom + $band_height / 6.0}] [expr {$band_bottom + $band_height / 2.0}] \
   [expr {$band_bottom + 5.0 * $band_height / 6.0}] [expr {($band_top + $core_top) / 2.0}]]
+# Split a free point of a macro row into two at the quarters of the row's height, where the row
+# is tall enough that one point in its middle leaves its corners out of reach. A quarter that
+# falls on a macro is left out.
+proc split_point {x y row} {
+  global core_bottom core_top band_bottom band_top macros macro_halo
+  lassign [expr {$row == 0 ? [list $core_bottom $band_bottom] : [list $band_top $core_top]}] low high
+  set split {}
+  foreach share {0.25 0.75} {
+    set quarter [expr {$low + $share * ($high - $low)}]
+    if {![llength [inside $x $quarter $macros $macro_halo]]} {
+      lappend split [list $x $quarter grid]
+    }
+  }
+  return $split
+}
+
 set points {}
 set row 0
 foreach y $levels {
@@ -81,6 +97,15 @@ foreach y $levels {
       continue
     }
     set macro [inside $x $y $macros $macro_halo]
+    if {![llength $macro] && $spare_split_rows && $row in {0 4}} {
+      set split [split_point $x $y $row]
+      lappend points {*}$split
+      if {![llength $split]} {
+        lappend points [list $x $y grid]
+      }
+      set x [expr {$x + $spare_pitch}]
+      continue
+    }
     if {![llength $macro]} {
       lappend points [list $x $y grid]
       set x [expr {$x + $spare_pitch}]

@@ -104,26 +104,39 @@ set core_top [um [$core yMax]]
 set core_bottom [um [$core yMin]]
 set core_left [um [$core xMin]]
 set row_height 3.78
+
+# North row: R0 at the top of the core in the order of the settings, with the north pin gap
 set north {}
-foreach part {u_stage_lo u_stage_hi u_flag_queue u_ctx_above} {
+set north_parts [lmap part $north_row {expr {$part eq "gap" ? [continue] : $part}}]
+foreach part $north_parts {
   set inst [find_macro $part]
   lassign [box_of $inst] x0 y0 x1 y1
   check [expr {[$inst getOrient] eq "R0"}] "$part is R0 in the north row, pins facing south ([$inst getOrient])"
   check [expr {$core_top - $y1 >= 0 && $core_top - $y1 < $row_height}] [format "%s touches the top of the core (%.2f um below)" $part [expr {$core_top - $y1}]]
   lappend north $x0 $x1
 }
-check [expr {$north eq [lsort -real $north]}] "north row runs u_stage_lo, u_stage_hi, u_flag_queue, u_ctx_above from the west"
-set north_gap_width [expr {[lindex $north 2] - [lindex $north 1]}]
-check [expr {$north_gap_width >= $north_gap - 0.01}] [format "north pin gap between the staging memories %.2f um" $north_gap_width]
+check [expr {$north eq [lsort -real $north]}] "north row runs [join $north_parts {, }] from the west"
+set gap_index [lsearch $north_row gap]
+set north_gap_width [expr {[lindex $north [expr {2 * $gap_index}]] - [lindex $north [expr {2 * $gap_index - 1}]]}]
+check [expr {$north_gap_width >= $north_gap - 0.01}] [format "north pin gap between %s and %s %.2f um" \
+  [lindex $north_row [expr {$gap_index - 1}]] [lindex $north_row [expr {$gap_index + 1}]] $north_gap_width]
 
+# South row: engine pairs stacked with their channel, other macros MX, in the order of the settings.
+# Each engine has an outlet on its west side and on its east side, where the south pin gap may
+# widen it, and the south pin gap lies between its neighbours.
 set south {}
-foreach part {0 1 handoff 2 3} {
-  if {$part eq "handoff"} {
-    set inst [find_macro u_handoff]
+set south_names {}
+foreach part $south_row {
+  if {$part eq "gap"} {
+    continue
+  }
+  if {![string is integer $part]} {
+    set inst [find_macro $part]
     lassign [box_of $inst] x0 y0 x1 y1
-    check [expr {[$inst getOrient] eq "MX"}] "u_handoff is MX, pins facing the band ([$inst getOrient])"
-    check [expr {abs($y0 - $core_bottom) < 0.01}] "u_handoff sits on the bottom of the core"
+    check [expr {[$inst getOrient] eq "MX"}] "$part is MX, pins facing the band ([$inst getOrient])"
+    check [expr {abs($y0 - $core_bottom) < 0.01}] "$part sits on the bottom of the core"
     lappend south $x0 $x1
+    lappend south_names $part
     continue
   }
   set low [find_macro "u_engine\[$part\]" u_prob_lo]
@@ -134,15 +147,26 @@ foreach part {0 1 handoff 2 3} {
   check [expr {abs($y0 - $core_bottom) < 0.01}] "engine $part u_prob_lo sits on the bottom of the core"
   check [expr {abs($hx0 - $x0) < 0.01 && $hy0 - $y1 >= $channel_height}] [format "engine %s u_prob_hi stands over u_prob_lo with a %.2f um channel" $part [expr {$hy0 - $y1}]]
   lappend south $x0 $x1
+  lappend south_names "engine $part"
 }
-check [expr {$south eq [lsort -real $south]}] "south row runs engine 0, engine 1, u_handoff, engine 2, engine 3 from the west"
-set outlets [list [expr {[lindex $south 0] - $core_left}] [expr {[lindex $south 2] - [lindex $south 1]}] \
-  [expr {[lindex $south 4] - [lindex $south 3]}] [expr {[lindex $south 8] - [lindex $south 7]}]]
-foreach outlet $outlets {
-  check [expr {$outlet >= $outlet_width - 0.01}] [format "outlet %.2f um wide" $outlet]
+check [expr {$south eq [lsort -real $south]}] "south row runs [join $south_names {, }] from the west"
+set core_right [um [$core xMax]]
+set edges [concat [list $core_left] $south [list $core_right]]
+foreach index [lsearch -all $south_names "engine *"] {
+  set name [lindex $south_names $index]
+  set west_outlet [expr {[lindex $edges [expr {2 * $index + 1}]] - [lindex $edges [expr {2 * $index}]]}]
+  set east_outlet [expr {[lindex $edges [expr {2 * $index + 3}]] - [lindex $edges [expr {2 * $index + 2}]]}]
+  check [expr {$west_outlet >= $outlet_width - 0.01}] \
+    [format "%s has an outlet %.2f um wide on its west side" $name $west_outlet]
+  check [expr {$east_outlet >= $outlet_width - 0.01}] [format "%s has an outlet %.2f um wide on its east side" $name $east_outlet]
 }
-set south_gap_width [expr {[lindex $south 6] - [lindex $south 5]}]
-check [expr {$south_gap_width >= $south_gap - 0.01}] [format "south pin gap beside u_handoff %.2f um" $south_gap_width]
+set gap_index [lsearch $south_row gap]
+set gap_west [lindex $south_row [expr {$gap_index - 1}]]
+set gap_west_index [lsearch -exact $south_names [expr {[string is integer $gap_west] ? "engine $gap_west" : $gap_west}]]
+set south_gap_width [expr {[lindex $south [expr {2 * $gap_west_index + 2}]] - [lindex $south [expr {2 * $gap_west_index + 1}]]}]
+set south_gap_need [expr {$south_gap + ([string is integer $gap_west] ? $outlet_width : 0.0)}]
+check [expr {$south_gap_width >= $south_gap_need - 0.01}] [format "south pin gap east of %s %.2f um (%.2f needed)" \
+  [lindex $south_names $gap_west_index] $south_gap_width $south_gap_need]
 
 # no macro in the east strip, none overlapping another with its halo
 set east_limit [expr {(1.0 - $east_strip) * $full_width}]
