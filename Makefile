@@ -15,9 +15,12 @@ REPORT_DIR := $(FLOW_DIR)/reports
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/lefs.tcl
+# A configuration other than edec names its settings file in FLOW_CONFIG and its netlist in FLOW_NETLIST.
+FLOW_CONFIG ?=
+FLOW_NETLIST ?= $(SYNTH_DIR)/edec.v
+FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/lefs.tcl $(if $(FLOW_CONFIG),flow/$(FLOW_CONFIG).tcl)
 
-export SYNTH_DIR FLOW_DIR RTL_FILES
+export SYNTH_DIR FLOW_DIR RTL_FILES FLOW_CONFIG FLOW_NETLIST
 
 # routed layouts that the own checks, pin files and views read: the bases, or others by override
 LAYOUT_DIR ?= $(FLOW_DIR)
@@ -53,7 +56,7 @@ $(SYNTH_DIR)/edec.v: design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPTS)
 synth: $(SYNTH_DIR)/edec.v
 
 # floorplan: die, macros, pins and blockages
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/edec.v flow/floorplan.tcl flow/tracks.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl flow/tracks.tcl $(FLOW_SETTINGS) $(SDC_FILES)
 	@mkdir -p $(LOG_DIR)
 	$(PLACE_AND_ROUTE) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/1_floorplan.log
 
@@ -145,6 +148,9 @@ include eco/frame_count/eco.mk
 include eco/error_clear/source.mk
 include eco/error_clear/bench.mk
 include eco/error_clear/eco.mk
+
+# release 1.4: the compact derivative, release 1.3's RTL laid out anew in a smaller die
+include flow/compact.mk
 
 # picture of the routed layout, with the spare clusters marked
 layout-picture: $(LAYOUT_DIR)/final.odb flow/layout_picture.tcl scripts/mark_spares.py spare-report
@@ -451,17 +457,19 @@ exception-endpoints-demo: scripts/exception_endpoints.tcl
 	grep "FAIL .*edec_common.sdc:[0-9]*: set_max_delay -to matches nothing" $(EXCEPTION_DIR)/demo/demo.log
 	@echo "exception-endpoints-demo: the script failed on the renamed synchronizer, as it must"
 
-# Whole sign-off of both revisions side by side, then the checks that sign-off does not make.
+# Whole sign-off of both revisions and the derivative, two side by side, then the checks that
+# sign-off does not make.
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 .PHONY: signoff signoff-edec signoff-edec_rev2 own-checks outline outline-rev2 scan-shift-rev2 clock-report-rev2
 SIGNOFF_FLAGS ?=
 
-signoff: error-clear
-	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2; status=$$?; \
+signoff: error-clear compact
+	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2 signoff-edec_compact; status=$$?; \
 	  $(MAKE) own-checks error-clear-masks LAYOUT_DIR=$(ERROR_CLEAR_EDEC) LAYOUT_REV2_DIR=$(ERROR_CLEAR_REV2) \
-	    FOUR_STATE_NETLIST=$(ERROR_CLEAR_SYNTH)/edec.v FOUR_STATE_SOURCES=$(ERROR_CLEAR_SRC) && exit $$status
+	    FOUR_STATE_NETLIST=$(ERROR_CLEAR_SYNTH)/edec.v FOUR_STATE_SOURCES=$(ERROR_CLEAR_SRC) && \
+	  $(MAKE) own-checks-compact && exit $$status
 
-signoff-edec signoff-edec_rev2: signoff-%:
+signoff-edec signoff-edec_rev2 signoff-edec_compact: signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff/$*.log; exit $$status

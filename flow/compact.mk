@@ -1,0 +1,98 @@
+# Compact derivative edec_compact of release 1.4: release 1.3's RTL, synthesized on its own and laid
+# out by the flow's own stages with the settings of flow/compact.tcl, in a folder of its own
+
+COMPACT_BUILD := $(BUILD)/compact
+COMPACT_DIR := $(COMPACT_BUILD)/flow
+COMPACT_NETLIST := $(ERROR_CLEAR_SYNTH)/edec.v
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_CONFIG=compact FLOW_DIR=$(COMPACT_DIR) FLOW_NETLIST=$(COMPACT_NETLIST)
+COMPACT_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(ERROR_CLEAR_DIR)/design.json'))['files']))")
+
+.PHONY: compact compact-place compact-route-global compact-check-floorplan compact-equivalence compact-early \
+  compact-ci-flow compact-congestion compact-picture compact-layout-picture
+
+# placement, global route and the whole layout, each by the flow's own rules
+compact-place: $(COMPACT_NETLIST)
+	$(COMPACT_MAKE) place
+
+compact-route-global: $(COMPACT_NETLIST)
+	$(COMPACT_MAKE) route-global
+
+compact: $(COMPACT_NETLIST)
+	$(COMPACT_MAKE) layout
+
+# floorplan and scan check on the floorplan and on the placed design
+compact-check-floorplan: compact-place
+	$(COMPACT_MAKE) check-floorplan
+
+# equivalence of the placed netlist with release 1.3's RTL
+compact-equivalence: compact-place $(ERROR_CLEAR_DIR)/design.json
+	SYNTH_DIR=$(ERROR_CLEAR_SYNTH) RTL_FILES="$(COMPACT_RTL)" EQUIVALENCE_DIR=$(COMPACT_BUILD)/equivalence \
+	  $(EQUIVALENCE) $(COMPACT_DIR)/5_dplace.v 2>&1 | tee $(COMPACT_DIR)/reports/equivalence.txt
+
+# constraints and taps of the placed layout, by sign-off
+compact-early: compact-place $(ERROR_CLEAR_DIR)/design.json
+	signoff run signoff/edec_compact.toml --early $(COMPACT_DIR)/4_gplace.def --out $(BUILD)/signoff/edec_compact_early
+
+compact-ci-flow: compact-check-floorplan compact-equivalence compact-early
+	@echo "compact-ci-flow: passed"
+
+# congestion map of the placement that global routing starts from, and of the final layout
+compact-congestion: $(COMPACT_NETLIST)
+	$(COMPACT_MAKE) congestion-placed
+	cp $(COMPACT_DIR)/reports/6_cts_congestion_small.png $(COMPACT_DIR)/reports/6_cts_congestion_map.png
+
+# pictures of the placed and the routed layout
+compact-picture: compact-place
+	FLOW_CONFIG=compact FLOW_DIR=$(COMPACT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 \
+	  | tee $(COMPACT_DIR)/logs/picture.log
+	convert $(COMPACT_DIR)/reports/5_dplace.png -resize 1400x -colors 16 PNG8:$(COMPACT_DIR)/reports/5_dplace_small.png
+
+compact-layout-picture: compact spare-report-compact
+	FLOW_CONFIG=compact FLOW_DIR=$(COMPACT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl 2>&1 \
+	  | tee $(COMPACT_DIR)/reports/layout_picture.log
+	scripts/mark_spares.py --clusters $(SPARE_REPORT_DIR)/edec_compact.tsv --die 3674.16 918.54 \
+	  $(COMPACT_DIR)/reports/final.png $(COMPACT_DIR)/reports/final_spares.png
+	convert $(COMPACT_DIR)/reports/final_spares.png -resize 1215x -colors 16 PNG8:doc/layout_compact.png
+
+# own checks of the routed derivative: outline, scan shift, clock, spares, power, four-state reset
+.PHONY: outline-compact scan-shift-compact clock-report-compact spare-report-compact power-breakdown-compact \
+  four-state-compact pins-compact own-checks-compact
+
+outline-compact: compact scripts/check_floorplan.tcl
+	CHECK_DEF=$(COMPACT_DIR)/final.def CHECK_STAGE=final EAST_CUT=0 FLOW_CONFIG=compact $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(COMPACT_DIR)/reports/check_final.txt
+
+scan-shift-compact: compact
+	scripts/scan_shift.py --netlist $(COMPACT_DIR)/final.v --chains $(COMPACT_DIR)/scan_chains.tsv --build $(CHECK_DIR)/scan_shift_compact
+
+clock-report-compact: compact
+	scripts/clock_report.sh -out $(CHECK_DIR)/clock_compact $(COMPACT_DIR)/final.def $(COMPACT_DIR)/final.spef $(COMPACT_DIR)/final.spef
+
+spare-report-compact: compact scripts/spare_report.tcl flow/spare_report.tcl
+	@mkdir -p $(SPARE_REPORT_DIR)
+	SPARE_DEF=$(COMPACT_DIR)/final.def SPARE_REPORT=$(SPARE_REPORT_DIR)/edec_compact.txt FLOW_CONFIG=compact \
+	  $(OPENROAD) scripts/spare_report.tcl
+
+power-breakdown-compact: compact
+	@mkdir -p $(CHECK_DIR)/power
+	$(POWER_BREAKDOWN) --instances $(BUILD)/signoff/edec_compact/power/instances.tsv --netlist $(COMPACT_DIR)/final.v \
+	  --json $(CHECK_DIR)/power/edec_compact.json | tee $(CHECK_DIR)/power/edec_compact.txt
+
+four-state-compact: $(COMPACT_NETLIST) $(ERROR_CLEAR_DIR)/design.json
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.py --netlist $(COMPACT_NETLIST) --source-root $(ERROR_CLEAR_SRC)
+
+pins-compact: compact scripts/write_pins.tcl
+	@mkdir -p $(PINS_CHECK_DIR)
+	PINS_DB=$(COMPACT_DIR)/final.odb PINS_FILE=pins/edec_compact.pins.csv $(PLACE_AND_ROUTE) scripts/write_pins.tcl 2>&1 \
+	  | tee $(PINS_CHECK_DIR)/pins_compact.log
+
+own-checks-compact: compact
+	$(MAKE) -k outline-compact scan-shift-compact clock-report-compact spare-report-compact power-breakdown-compact \
+	  four-state-compact
+	$(MAKE) pins-compact
+
+# hand-off views of the derivative, with its pin file
+.PHONY: views-compact
+views-compact: compact pins-compact
+	$(MAKE) views PINS_REQUIRED=1 FLOW_CONFIG=compact VIEW_FLOW_DIR=$(COMPACT_DIR) SYNTH_NETLIST=$(COMPACT_NETLIST) \
+	  VIEW_NAME=edec_compact
