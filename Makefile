@@ -573,6 +573,42 @@ congestion-placed: $(FLOW_DIR)/6_cts.odb flow/congestion_picture.tcl
 	CONGESTION_STAGE=6_cts QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion_picture.tcl 2>&1 | tee $(LOG_DIR)/congestion_placed.log
 	convert $(REPORT_DIR)/6_cts_congestion.png -resize 1400x -colors 16 PNG8:$(REPORT_DIR)/6_cts_congestion_small.png
 
+# congestion map of the global route, and its worst routing cells outside the macros
+.PHONY: congestion-global
+congestion-global: $(FLOW_DIR)/7_groute.odb flow/congestion_picture.tcl scripts/congestion_summary.py
+	CONGESTION_STAGE=7_groute QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion_picture.tcl 2>&1 | tee $(LOG_DIR)/congestion_global.log
+	scripts/congestion_summary.py $(REPORT_DIR)/7_groute_congestion.csv --macros $(REPORT_DIR)/7_groute_macros.tsv \
+	  | tee $(REPORT_DIR)/7_groute_congestion_summary.txt
+
+# Show the summary failing on a macro list that lacks a macro, since it would count that macro's
+# cells as full routing cells.
+.PHONY: congestion-global-demo
+congestion-global-demo: scripts/congestion_summary.py
+	@mkdir -p $(REPORT_DIR)/demo
+	head -n 12 $(REPORT_DIR)/7_groute_macros.tsv > $(REPORT_DIR)/demo/12_macros.tsv
+	! scripts/congestion_summary.py $(REPORT_DIR)/7_groute_congestion.csv --macros $(REPORT_DIR)/demo/12_macros.tsv \
+	  > $(REPORT_DIR)/demo/congestion_summary.log 2>&1
+	grep "FAIL .* lists 12 macros, not 13" $(REPORT_DIR)/demo/congestion_summary.log
+	@echo "congestion-global-demo: the summary failed on the short macro list, as it must"
+
+# distance from the handoff ring to each engine, and the worst paths each way, at both corners
+.PHONY: handoff-report handoff-report-demo
+HANDOFF_DIR ?= $(CHECK_DIR)/handoff/edec
+HANDOFF_RUN = HANDOFF_LAYOUT=$(LAYOUT_DIR)/final.def HANDOFF_SPEF=$(LAYOUT_DIR)/final.spef $(OPENROAD) -threads 2 scripts/handoff_report.tcl
+
+handoff-report: $(LAYOUT_DIR)/final.odb scripts/handoff_report.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=slow HANDOFF_REPORT=$(HANDOFF_DIR)/slow.txt $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_DIR)/slow.log | grep handoff_report
+	HANDOFF_CORNER=fast HANDOFF_REPORT=$(HANDOFF_DIR)/fast.txt $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_DIR)/fast.log | grep handoff_report
+
+# Show the report failing where the parasitics are missing.
+handoff-report-demo: $(LAYOUT_DIR)/final.odb scripts/handoff_report.tcl
+	@mkdir -p $(HANDOFF_DIR)/demo
+	! HANDOFF_CORNER=slow HANDOFF_REPORT=$(HANDOFF_DIR)/demo/slow.txt HANDOFF_LAYOUT=$(LAYOUT_DIR)/final.def \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/demo/none.spef $(OPENROAD) scripts/handoff_report.tcl > $(HANDOFF_DIR)/demo/demo.log 2>&1
+	grep "FAIL missing .*none.spef" $(HANDOFF_DIR)/demo/demo.log
+	@echo "handoff-report-demo: the report failed without parasitics, as it must"
+
 outlet-report: $(FLOW_DIR)/6_cts.odb flow/outlet_report.tcl
 	$(PLACE_AND_ROUTE) flow/outlet_report.tcl 2>&1 | tee $(LOG_DIR)/outlet_report.log | grep '^outlets'
 

@@ -36,10 +36,10 @@ compact-early: compact-place $(ERROR_CLEAR_DIR)/design.json
 compact-ci-flow: compact-check-floorplan compact-equivalence compact-early
 	@echo "compact-ci-flow: passed"
 
-# congestion map of the placement that global routing starts from, and of the final layout
+# congestion map of the global route with its worst routing cells
 compact-congestion: $(COMPACT_NETLIST)
-	$(COMPACT_MAKE) congestion-placed
-	cp $(COMPACT_DIR)/reports/6_cts_congestion_small.png $(COMPACT_DIR)/reports/6_cts_congestion_map.png
+	$(COMPACT_MAKE) congestion-global
+	convert $(COMPACT_DIR)/reports/7_groute_congestion.png -resize 1215x -colors 16 PNG8:doc/congestion_compact.png
 
 # pictures of the placed and the routed layout
 compact-picture: compact-place
@@ -56,7 +56,7 @@ compact-layout-picture: compact spare-report-compact
 
 # own checks of the routed derivative: outline, scan shift, clock, spares, power, four-state reset
 .PHONY: outline-compact scan-shift-compact clock-report-compact spare-report-compact power-breakdown-compact \
-  four-state-compact pins-compact own-checks-compact
+  four-state-compact handoff-report-compact pins-compact own-checks-compact
 
 outline-compact: compact scripts/check_floorplan.tcl
 	CHECK_DEF=$(COMPACT_DIR)/final.def CHECK_STAGE=final EAST_CUT=0 FLOW_CONFIG=compact $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
@@ -86,9 +86,12 @@ pins-compact: compact scripts/write_pins.tcl
 	PINS_DB=$(COMPACT_DIR)/final.odb PINS_FILE=pins/edec_compact.pins.csv $(PLACE_AND_ROUTE) scripts/write_pins.tcl 2>&1 \
 	  | tee $(PINS_CHECK_DIR)/pins_compact.log
 
+handoff-report-compact: compact
+	$(MAKE) handoff-report LAYOUT_DIR=$(COMPACT_DIR) HANDOFF_DIR=$(CHECK_DIR)/handoff/edec_compact
+
 own-checks-compact: compact
 	$(MAKE) -k outline-compact scan-shift-compact clock-report-compact spare-report-compact power-breakdown-compact \
-	  four-state-compact
+	  four-state-compact handoff-report-compact
 	$(MAKE) pins-compact
 
 # hand-off views of the derivative, with its pin file

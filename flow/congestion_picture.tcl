@@ -30,3 +30,18 @@ foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Layers/TopMetal1 
   lappend hide -display_option [list $control false]
 }
 save_image -resolution 2 {*}$hide -display_option {{Heat Maps/Routing Congestion} true} $flow_dir/reports/${stage}_congestion.png
+
+# write the map's values by routing cell, for the summary of its worst places
+gui::dump_heatmap Routing $flow_dir/reports/${stage}_congestion.csv
+
+# list the macros, whose cells the map counts as full
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set macro_list [open $flow_dir/reports/${stage}_macros.tsv w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $macro_list [format "%s\t%.2f\t%.2f\t%.2f\t%.2f" [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+close $macro_list

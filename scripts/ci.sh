@@ -45,6 +45,9 @@ step formal make -j4 formal-mutants formal-ring
 # flow through global placement, with its checks, equivalence and early sign-off
 step flow make ci-flow
 
+# the same for the compact derivative, from release 1.3's RTL
+step compact_flow make compact-ci-flow
+
 if [ -n "$failures" ]; then
   echo "ci: failed steps:$failures"
 fi
