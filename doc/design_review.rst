@@ -17,7 +17,9 @@ release 1.3, which first cleared ``status_error`` at each configuration take.
 Findings 37 to 40 come from a review of the release 1.3 change, made while it
 was being written by a reviewer who had no part in it, who read the RTL, the
 interface specification and the layout patch and simulated the cases. Finding
-41 was found while the testbench was written for that change.
+41 was found while the testbench was written for that change. Findings 42 to
+44 come from the review of the plan of the compact derivative of release 1.4,
+and findings 45 and 46 from the first layout of its floorplan (run compact1).
 Every fix is now part of the specification and the interface specification.
 
 Bench runs are named as in the specification (Scan and test). The two
@@ -407,6 +409,67 @@ resets.
      - The DMA stops after a beat with ``s_axis_tlast``, and errors count from
        the key frame's configuration that ends discard mode.
      - ``reset_fab`` (the DMA stopped on a burst's last beat before the reset)
+     - closed
+   * - 42
+     - The derivative's first outline, 3,688 × 922 µm, is 3,400,336 µm², over
+       the die goal of 3,400,000 µm², and on the row grid 238 rows give
+       3,402,697 µm². With the fenced channels counted as free area the
+       density was given as 59%, where about 1.07 mm² of cells stand in about
+       1.70 mm², 63%.
+     - medium
+     - The core has 237 rows, a die of 3,674.16 × 918.54 µm (3,374,863 µm²),
+       a band of about 373 µm and a placement density derived from the free
+       rows.
+     - the floorplan check of ``edec_compact`` (rows, die, core, utilization),
+       the global route's congestion summary and map before detailed routing
+       (run compact1)
+     - closed
+   * - 43
+     - Power and cell area were to be locked at release 1.3's own figures,
+       40.7 mW and 1,110,674 µm², 0.05 mW and 974 µm² above the first
+       revision. A new placement, tree, repair and spare grid moves both by
+       more: release 1.0's revisions of one netlist differed by 3,607 µm², and
+       two tree choices in one run by 0.24 mW.
+     - medium
+     - The locked goals are 41.4 mW (release 1.3's power and 2%) and
+       1,132,900 µm² (release 1.0's cell area and 2%), spares counted.
+     - the goals of ``signoff/edec_compact.toml``, and the power by class and
+       cell area by kind against the first revision (run compact1)
+     - closed
+   * - 44
+     - The statement asks for a 4:1 outline at 50% starting utilization, and
+       the derivative's die is at 65%.
+     - none (answered)
+     - The statement's outline binds the two revisions that it asks for, which
+       stay at 50% and build byte-identical. The derivative is a configuration
+       of its own for a smaller slot, with its own locked limits, and keeps
+       every other target.
+     - ``edec`` and ``edec_rev2`` final layouts byte-identical to release
+       1.3's in the end-to-end run of release 1.4
+     - closed
+   * - 45
+     - At the first revision's spare pitch of 200 µm the derivative's
+       registers lie up to 187 µm from a cluster: the grid point in engine 3's
+       east outlet is dropped, and a single grid row through the open south
+       row east of the engines leaves its corners out of reach (172 µm).
+     - low
+     - The derivative's pitch is 180 µm, and a free grid point in a macro row
+       splits into two at the quarters of the row's height. Every register
+       then lies within 141.4 µm of a cluster, with 2.1% of the cells as
+       spares.
+     - the spare stage and the spare report of ``edec_compact``
+     - closed
+   * - 46
+     - The handoff ring moves across the band from the engines, up to
+       1,856 µm from the middle of engine 0's pins, so its write and read
+       paths could lose the slack that they had beside the engines.
+     - low
+     - None needed. The paths from the engines into the ring keep 6.1 ns of
+       setup slack at the slow corner, and those out of it 2.7 ns, against
+       2.9 and 2.5 ns in the first revision, with hold at the fast corner
+       0.139 ns or more.
+     - the handoff report of both layouts (``make handoff-report``, run
+       compact1)
      - closed
 
 The bench rows pass in all twelve bench runs under the sign-off command, with

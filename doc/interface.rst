@@ -9,6 +9,12 @@ everything that can be observed at its ports. You can verify the block against
 it without reading the RTL. Record contents follow the VP8 Data Format and Decoding Guide. How the block is
 built is in the specification (Kettledrum-EDEC specification).
 
+This document describes release 1.3 of the block, with the status count and
+error clear changes. The compact derivative ``edec_compact`` of release 1.4 is
+the same design in a smaller die. Its ports, clocks, modes, port budgets,
+records and reset behaviour are exactly those given here, and only its pin
+positions differ (Kettledrum-EDEC specification, Compact derivative).
+
 Ports
 =====
 

@@ -885,6 +885,149 @@ The self-checking testbench runs these cases against the reference model.
    * - ``reset_both``
      - both resets at their minimum length from a random start state
 
+Compact derivative
+==================
+
+Release 1.4 adds ``edec_compact``, release 1.3's design laid out anew on every
+layer for a slot about a quarter smaller. It is synthesized on its own from
+release 1.3's RTL (the frozen RTL with the status count and error clear
+changes) and keeps every port, clock, mode, port budget, SRAM, test and the
+testbench of release 1.3. Only the floorplan differs. ``edec`` and
+``edec_rev2`` stay at release 1.3, and the flow still builds them
+byte-identical. The derivative is the configuration ``compact`` of the same
+flow stages (``flow/compact.tcl``), in its own build folder, with its own
+sign-off configuration ``signoff/edec_compact.toml``.
+
+Outline
+-------
+
+The die goal is at most 3,400,000 µm². With the margins and the row height of
+3.78 µm of the first revision, a core of *n* rows gives a die
+4 (3.78 *n* + 22.68) µm long and 3.78 *n* + 22.68 µm high. 237 rows give a
+die of 3,674.16 × 918.54 µm (3,374,863 µm²) and 238 rows 3,689.28 × 922.32 µm
+(3,402,697 µm²), which is over the goal, so the core has 237 rows. It is
+3,653.76 × 895.86 µm, 7,612 sites long. By the formula of `Floorplan`_, the
+scan netlist's 921,704 µm² of cells and the macros fill 64.8% of it, against
+the 50% of the two revisions. The statement's 50% binds those two revisions,
+which stay as they are, and the derivative has limits of its own
+(Kettledrum-EDEC design review, row 44).
+
+Macro rows
+----------
+
+The first revision's south row does not fit. Four engine pairs (2,385.92 µm),
+``u_handoff`` (685.49 µm), five outlets of 100 µm and the south pin gap of
+140 µm add up to 3,711 µm against a core 3,653.76 µm long. ``u_handoff``
+therefore moves to the north row, between ``u_stage_hi`` and
+``u_flag_queue``, and keeps the pins of the north row, which face south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Row
+     - Order, west to east, with the west edge in µm
+     - Orientation
+   * - north
+     - ``u_stage_lo`` (10.08), north pin gap of 160 µm, ``u_stage_hi``
+       (855.84), ``u_handoff`` (1,549.44), ``u_flag_queue`` (2,353.92),
+       ``u_ctx_above`` (2,875.20)
+     - R0, pins facing south
+   * - south
+     - outlet, engine 0 (110.40), outlet, engine 1 (806.88), outlet, south
+       pin gap of 140 µm, engine 2 (1,643.52), outlet, engine 3 (2,340.00),
+       outlet, header decoder logic from 3,036 µm
+     - engine pairs as in the first revision
+
+``u_handoff`` stands 8 µm east of ``u_stage_hi``, two halos apart, so no
+row is left between them. ``u_ctx_above`` closes the north row at the core's
+east edge, and ``u_flag_queue`` sits midway between it and ``u_handoff``, as
+it does between ``u_ctx_above`` and ``u_stage_hi`` in the first revision. The
+north row holds 3,243.56 µm of macros. The south row ends with engine 3's
+outlet at 3,036.48 µm, which leaves 627 µm of the full core height south of
+``u_ctx_above`` to the header decoder. The logic band runs from 311.56 to
+684.18 µm, 372.62 µm high against 512.48 µm in the first revision.
+
+The ring now lies across the band from the engines. The middle of its pin edge
+stands 1,856 µm from the middle of engine 0's pin edge (along x and y) and
+1,049 µm from engine 3's, within the rule of a register stage for each 2 mm,
+and the ring's seven-cycle path and the direct context path keep their cycle
+counts. The handoff report (``make handoff-report-compact``) gives the
+distance of each engine's cells from the ring and the slack of the paths
+between them.
+
+Channels, outlets and density
+-----------------------------
+
+The channels under each ``u_prob_hi`` and the five outlets are those of the
+first revision, 62.66 µm high and 100 µm wide. The outlet east of engine 1
+opens into the south pin gap, so 240 µm lie between engines 1 and 2. The
+outlet east of engine 3 opens into the header decoder's free area.
+
+The rows outside the channels and the outlets hold 1,720,447 µm² against
+2,813,719 µm² in the first revision. At global placement, 909,439 µm² of
+cells stand in them (52.9%, against 32.4% in the first revision), and the
+clock tree, hold cells, repair buffers and spares bring that to about
+1.07 mm², about 62%. The first revision's final cells filled 39% of its free
+rows under a placement density of 0.45, 15% above that fill. The same margin
+over 62% gives the derivative's density of 0.72. The channels are fenced for
+their own cells, as in the first revision.
+
+Pins
+----
+
+Every port keeps its edge, layer, pitch and order. Each group is centred as in
+the first revision, on its gap or on the band, so the positions follow the new
+gaps and the lower band:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Edge
+     - Ports
+     - Position (release 1.3's first revision in parentheses)
+   * - north
+     - 80
+     - x from 719.04 to 832.80 µm in the north pin gap (unchanged)
+   * - south
+     - 67
+     - x from 1,525.92 to 1,620.96 µm in the south pin gap (2,211.36 to
+       2,306.40)
+   * - east
+     - 67
+     - y from 456.12 to 539.28 µm, centred on the band (526.26 to 609.42)
+   * - west
+     - 32
+     - y from 401.94 to 558.18 µm, ``clk`` at the band's centre (472.08 to
+       628.32)
+
+The pin file ``pins/edec_compact.pins.csv`` holds every position.
+
+Clock, grid and spares
+----------------------
+
+The clock keeps the first revision's structure on the shorter length. The
+unloaded trunk runs from the west pin along the band's centre line (y =
+497.87 µm) to the middle of the core at x = 1,836.96 µm, where it splits into
+arms that halve the length three times down to eight taps, one for each
+456.72 µm of the length. Gates and channels hang ahead of their taps as in
+`Clocking`_. The derivative's taps serve fewer sinks in the east, where the
+header decoder's narrow gates hang ahead of taps 6 and 7.
+
+The grid keeps the first revision's straps, widths and pitches on the new
+outline: Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps at
+100.8 µm, which carry the supply pins.
+
+The spare clusters keep their mix. At the first revision's 200 µm pitch the
+smaller core holds 84 clusters, 1.8% of the other cells, and the number of
+grid points goes with the inverse of the pitch, so the pitch is 180 µm. East of
+the engines the south row is open for 627 µm, and a grid row through its
+middle leaves registers in its corners up to 172 µm from a cluster. Free points
+of the two macro rows therefore split into two, at the quarters of the row's
+height. The derivative has 99 clusters, 1,584 cells and 22,633 µm², 2.1% of the
+other standard cells, and every register lies within 141.4 µm of a cluster.
+
 Sources of the numbers
 ======================
 

@@ -3,9 +3,24 @@
 
 COMPACT_BUILD := $(BUILD)/compact
 COMPACT_DIR := $(COMPACT_BUILD)/flow
-COMPACT_NETLIST := $(ERROR_CLEAR_SYNTH)/edec.v
+COMPACT_SYNTH := $(COMPACT_BUILD)/synth
+COMPACT_NETLIST := $(COMPACT_SYNTH)/edec.v
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_CONFIG=compact FLOW_DIR=$(COMPACT_DIR) FLOW_NETLIST=$(COMPACT_NETLIST)
 COMPACT_RTL = $$(python3 -c "import json; print(' '.join(json.load(open('$(ERROR_CLEAR_DIR)/design.json'))['files']))")
+
+# Release 1.3's RTL, synthesized by the flow's own script with release 1.3's clock gating. The
+# synthesis of the changed RTL alone gates the 69 bits of the stream input's spare beat, which
+# release 1.3's layouts hold ungated. They are fab_clk's port registers, and a gate there puts
+# them up to 0.9 ns later than the others (run compact1).
+COMPACT_GATE_EXCEPT := $(CLOCK_GATE_EXCEPT) u_stream_in.u_fab.spare_beat*
+
+$(COMPACT_NETLIST): $(ERROR_CLEAR_DIR)/design.json $(SDC_FILES) $(SYNTH_SCRIPTS)
+	@mkdir -p $(COMPACT_SYNTH)
+	SYNTH_DIR=$(COMPACT_SYNTH) RTL_FILES="$(COMPACT_RTL)" CLOCK_GATE_EXCEPT="$(COMPACT_GATE_EXCEPT)" \
+	  $(SYNTHESIZE) 2>&1 | tee $(COMPACT_SYNTH)/synth.log
+
+.PHONY: compact-synth
+compact-synth: $(COMPACT_NETLIST)
 
 .PHONY: compact compact-place compact-route-global compact-check-floorplan compact-equivalence compact-early \
   compact-ci-flow compact-congestion compact-picture compact-layout-picture
@@ -26,7 +41,7 @@ compact-check-floorplan: compact-place
 
 # equivalence of the placed netlist with release 1.3's RTL
 compact-equivalence: compact-place $(ERROR_CLEAR_DIR)/design.json
-	SYNTH_DIR=$(ERROR_CLEAR_SYNTH) RTL_FILES="$(COMPACT_RTL)" EQUIVALENCE_DIR=$(COMPACT_BUILD)/equivalence \
+	SYNTH_DIR=$(COMPACT_SYNTH) RTL_FILES="$(COMPACT_RTL)" EQUIVALENCE_DIR=$(COMPACT_BUILD)/equivalence \
 	  $(EQUIVALENCE) $(COMPACT_DIR)/5_dplace.v 2>&1 | tee $(COMPACT_DIR)/reports/equivalence.txt
 
 # constraints and taps of the placed layout, by sign-off

@@ -500,7 +500,7 @@ repair_tie_fanout -separation $tie_separation $tie_low
 # slow, so limits are repaired again and hold checked once more.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -46,6 +46,47 @@ foreach inst [$block getInsts] {
   puts "global placement: [$region getName] holds $members cells of [$inst getName]"
 }
 
+# Report the fill of the free rows, outside the channels and the outlets, from which the placement
+# density is set.
+set row_area 0.0
+set channel_area 0.0
+set outlet_area 0.0
+set outlets [lmap blockage [$block getBlockages] {expr {[$blockage getMaxDensity] > 0 ? [$blockage getBBox] : [continue]}}]
+set channels [lmap region [$block getRegions] {lindex [$region getBoundaries] 0}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set area [expr {[$box dx] * [$box dy] / double($dbu * $dbu)}]
+  set row_area [expr {$row_area + $area}]
+  foreach {kind boxes} [list channel $channels outlet $outlets] {
+    foreach other $boxes {
+      set dx [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}]
+      set dy [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set ${kind}_area [expr {[set ${kind}_area] + $dx * $dy / double($dbu * $dbu)}]
+      }
+    }
+  }
+}
+set band_cells 0.0
+set channel_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$inst getRegion] ne "NULL"} {
+    set channel_cells [expr {$channel_cells + $area}]
+  } else {
+    set band_cells [expr {$band_cells + $area}]
+  }
+}
+set free_area [expr {$row_area - $channel_area - $outlet_area}]
+puts [format "global placement: rows %.0f um2, of which channels %.0f and outlets %.0f; free rows %.0f um2" \
+  $row_area $channel_area $outlet_area $free_area]
+puts [format "global placement: cells %.0f um2 in the free rows (%.1f%%), %.0f um2 in the channels (%.1f%%); target density %.2f" \
+  $band_cells [expr {100.0 * $band_cells / $free_area}] $channel_cells [expr {100.0 * $channel_cells / $channel_area}] $place_density]
+
 # place for timing, with room for the wires
 global_placement -timing_driven -density $place_density -random_seed 1
 

@@ -37,7 +37,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # The second revision keeps the first one's logic, so its setup repair only sizes and buffers.
 set setup_moves [expr {[info exists ::env(KEEP_LOGIC)] && $::env(KEEP_LOGIC) ? "-skip_pin_swap" : ""}]
-repair_timing -setup {*}$setup_moves
+repair_timing -setup {*}$setup_moves {*}[expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -127,6 +127,9 @@ set spare_mix {
 # The spare flop is held out of reset with its clock, data and scan pins tied low.
 set spare_high_pins {RESET_B}
 
+# Repair setup to this slack at the tree and at global routing; 0 aims at slack 0.
+set setup_margin 0.0
+
 # Repair hold to 0.15 ns, because sign-off's extraction at the fast corner reads 60 to 75 ps less
 # hold slack at the SRAM inputs than the estimated wires that the repair works on.
 set hold_margin 0.15

@@ -134,6 +134,22 @@ foreach channel $channels {
     lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {($y0 + $y1) / 2.0}] channel]
   }
 }
+# Where the grid's points split, each gap between the macros of the north row, wider than the
+# halos and the cluster's margin on both sides, gets points of its own at its middle, at the
+# quarters of the row's height: a grid point on a macro moves only north or south, so none may
+# land in a narrow gap.
+if {$spare_split_rows} {
+  set north_macros [lsort -real -index 0 [lmap box $macros {expr {[lindex $box 1] > $band_top - $macro_halo ? $box : [continue]}}]]
+  foreach west [lrange $north_macros 0 end-1] east [lrange $north_macros 1 end] {
+    set x0 [lindex $west 2]
+    set x1 [lindex $east 0]
+    if {$x1 - $x0 > 2.0 * ($macro_halo + $spare_edge)} {
+      foreach share {0.25 0.75} {
+        lappend points [list [expr {($x0 + $x1) / 2.0}] [expr {$band_top + $share * ($core_top - $band_top)}] gap]
+      }
+    }
+  }
+}
 set points [lsort -real -index 0 [lsort -real -index 1 $points]]
 puts "spares: [llength $points] clusters"
 

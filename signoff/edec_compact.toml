@@ -3,6 +3,6 @@ include = ["signoff/edec_compact.limits.toml", "signoff/edec_common.toml"]
 design = "build/error_clear/design.json"
 
 [files]
-synth = "build/error_clear/synth/edec.v"
+synth = "build/compact/synth/edec.v"
 def = "build/compact/flow/final.def"
 gds = "build/compact/flow/final.gds"
