@@ -389,6 +389,25 @@ spare-report-demo: $(FLOW_DIR)/5_dplace.odb scripts/spare_report.tcl flow/spare_
 	grep "the layout holds no spare cluster" $(SPARE_REPORT_DIR)/demo.log
 	@echo "spare-report-demo: the report failed on the layout without spares, as it must"
 
+# cell area of a routed layout by kind: logic, hold cells, clock tree, repair buffers, spares
+.PHONY: cell-area cell-area-demo
+CELL_AREA_LIBERTY := /opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_AREA_NAME ?= edec
+
+cell-area: $(LAYOUT_DIR)/final.odb scripts/cell_area.py
+	@mkdir -p $(CHECK_DIR)/cell_area
+	scripts/cell_area.py --netlist $(LAYOUT_DIR)/final.v --liberty $(CELL_AREA_LIBERTY) \
+	  --json $(CHECK_DIR)/cell_area/$(CELL_AREA_NAME).json | tee $(CHECK_DIR)/cell_area/$(CELL_AREA_NAME).txt
+
+# Show the table failing where the Liberty holds no cell of the netlist.
+cell-area-demo: $(LAYOUT_DIR)/final.odb scripts/cell_area.py
+	@mkdir -p $(CHECK_DIR)/cell_area/demo
+	grep -v "^ *area :" $(CELL_AREA_LIBERTY) > $(CHECK_DIR)/cell_area/demo/no_area.lib
+	! scripts/cell_area.py --netlist $(LAYOUT_DIR)/final.v --liberty $(CHECK_DIR)/cell_area/demo/no_area.lib \
+	  > $(CHECK_DIR)/cell_area/demo/demo.log 2>&1
+	grep "FAIL no cell areas" $(CHECK_DIR)/cell_area/demo/demo.log
+	@echo "cell-area-demo: the table failed without cell areas, as it must"
+
 # Power by unit and class from sign-off's power table of each revision, with its final netlist.
 .PHONY: power-breakdown power-breakdown-rev2 power-breakdown-demo
 POWER_LIBERTY := /opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

@@ -71,7 +71,7 @@ compact-layout-picture: compact spare-report-compact
 
 # own checks of the routed derivative: outline, scan shift, clock, spares, power, four-state reset
 .PHONY: outline-compact scan-shift-compact clock-report-compact spare-report-compact power-breakdown-compact \
-  four-state-compact handoff-report-compact pins-compact own-checks-compact
+  four-state-compact handoff-report-compact cell-area-compact pins-compact own-checks-compact
 
 outline-compact: compact scripts/check_floorplan.tcl
 	CHECK_DEF=$(COMPACT_DIR)/final.def CHECK_STAGE=final EAST_CUT=0 FLOW_CONFIG=compact $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
@@ -101,12 +101,15 @@ pins-compact: compact scripts/write_pins.tcl
 	PINS_DB=$(COMPACT_DIR)/final.odb PINS_FILE=pins/edec_compact.pins.csv $(PLACE_AND_ROUTE) scripts/write_pins.tcl 2>&1 \
 	  | tee $(PINS_CHECK_DIR)/pins_compact.log
 
+cell-area-compact: compact
+	$(MAKE) cell-area LAYOUT_DIR=$(COMPACT_DIR) CELL_AREA_NAME=edec_compact
+
 handoff-report-compact: compact
 	$(MAKE) handoff-report LAYOUT_DIR=$(COMPACT_DIR) HANDOFF_DIR=$(CHECK_DIR)/handoff/edec_compact
 
 own-checks-compact: compact
 	$(MAKE) -k outline-compact scan-shift-compact clock-report-compact spare-report-compact power-breakdown-compact \
-	  four-state-compact handoff-report-compact
+	  four-state-compact handoff-report-compact cell-area-compact
 	$(MAKE) pins-compact
 
 # hand-off views of the derivative, with its pin file
