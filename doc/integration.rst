@@ -351,6 +351,65 @@ revision, on the base layers of release 1.2. Against release 1.2, redo these:
    * - pin files
      - unchanged: every pin of each revision equals release 1.0's
 
+Compact derivative
+==================
+
+Release 1.4 adds ``edec_compact``, the same block for a slot about a quarter
+smaller. Its ports, clocks, modes, port budgets, records and reset sequence are
+release 1.3's, so everything above holds for it but the outline, the pin
+positions and the figures of its own layout. It has one revision: no strip of
+its length is kept for a neighbour.
+
+Footprint and pins
+------------------
+
+The die is 3,674.16 × 918.54 µm (3,374,863 µm²), 4:1, against 4,233.60 ×
+1,058.40 µm for ``edec``. The core lies inside it by the same margins, 10.08 µm
+east and west and 11.34 µm north and south. Signals use Metal1 to Metal5, the
+supply straps TopMetal1 at the same width and pitch, and TopMetal2 is left to
+the SoC. Every pin keeps its edge, layer, pitch and order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Edge
+     - Pins
+     - Position in ``edec_compact`` (``edec`` in parentheses)
+   * - north
+     - 80
+     - 719 to 833 µm from the west edge (the same)
+   * - south
+     - 67
+     - 1,526 to 1,621 µm from the west edge (2,211 to 2,306)
+   * - east
+     - 67
+     - 456 to 539 µm above the south edge (526 to 609)
+   * - west
+     - 32
+     - 402 to 558 µm above the south edge (472 to 628), ``clk`` at 497.7 µm
+
+Take the exact positions from ``pins/edec_compact.pins.csv`` or the LEF view.
+
+What integration does differently
+---------------------------------
+
+* Place the smaller abstract and connect the moved south, east and west pins.
+  The north pins stand where they stand in ``edec``, so the stream DMA's
+  wiring keeps its offsets from the west edge.
+* Read the derivative's own views (``make views-compact``, in
+  ``build/views/edec_compact``, every file name starting with
+  ``edec_compact``). The cell is still ``edec``, so a SoC netlist does not
+  change, but never mix its views with ``edec``'s.
+* Time it with its own Liberty or netlist and SPEF. Its clock insertion delay
+  is shorter, about 2.5 ns at the slow corner against 3.1 ns, because its
+  trunk runs a shorter length, so the arcs from the clock pins differ.
+* Plan the supply with the derivative's figures: the workload power and the
+  static IR drop inside the block are given in the README for its sign-off run.
+  The block's claim on each rail stays at 0.5%.
+* The derivative has no second revision and no strip of its length kept free
+  for the east neighbour.
+
 Duties of the neighbours
 ========================
 
