@@ -19,7 +19,8 @@ was being written by a reviewer who had no part in it, who read the RTL, the
 interface specification and the layout patch and simulated the cases. Finding
 41 was found while the testbench was written for that change. Findings 42 to
 44 come from the review of the plan of the compact derivative of release 1.4,
-and findings 45 and 46 from the first layout of its floorplan (run compact1).
+and findings 45 and 46 from the first layouts of its floorplan (runs compact1
+and compact2).
 Every fix is now part of the specification and the interface specification.
 
 Bench runs are named as in the specification (Scan and test). The two
@@ -422,7 +423,7 @@ resets.
        rows.
      - the floorplan check of ``edec_compact`` (rows, die, core, utilization),
        the global route's congestion summary and map before detailed routing
-       (run compact1)
+       (runs compact1 and compact2)
      - closed
    * - 43
      - Power and cell area were to be locked at release 1.3's own figures,
@@ -434,7 +435,7 @@ resets.
      - The locked goals are 41.4 mW (release 1.3's power and 2%) and
        1,132,900 µm² (release 1.0's cell area and 2%), spares counted.
      - the goals of ``signoff/edec_compact.toml``, and the power by class and
-       cell area by kind against the first revision (run compact1)
+       cell area by kind against the first revision (run compact2)
      - closed
    * - 44
      - The statement asks for a 4:1 outline at 50% starting utilization, and
@@ -453,23 +454,26 @@ resets.
        east outlet is dropped, and a single grid row through the open south
        row east of the engines leaves its corners out of reach (172 µm).
      - low
-     - The derivative's pitch is 180 µm, and a free grid point in a macro row
-       splits into two at the quarters of the row's height. Every register
-       then lies within 141.4 µm of a cluster, with 2.1% of the cells as
-       spares.
-     - the spare stage and the spare report of ``edec_compact``
+     - The derivative's pitch is 180 µm, a free grid point in a macro row
+       splits into two at the quarters of the row's height, and each gap
+       between the north row's macros gets two points of its own, since the
+       second layout placed registers in the 119 µm gap east of
+       ``u_handoff`` up to 173 µm from a cluster. Every register then lies
+       within 138.4 µm of a cluster, with 2.2% of the cells as spares.
+     - the spare stage and the spare report of ``edec_compact`` (runs
+       compact1 and compact2)
      - closed
    * - 46
      - The handoff ring moves across the band from the engines, up to
        1,856 µm from the middle of engine 0's pins, so its write and read
        paths could lose the slack that they had beside the engines.
      - low
-     - None needed. The paths from the engines into the ring keep 6.1 ns of
-       setup slack at the slow corner, and those out of it 2.7 ns, against
-       2.9 and 2.5 ns in the first revision, with hold at the fast corner
-       0.139 ns or more.
+     - None needed. The paths from the engines into the ring keep 2.18 ns of
+       setup slack at the slow corner, and those out of it 2.36 ns, against
+       2.86 and 2.47 ns in the first revision, with hold at the fast corner
+       0.144 ns or more.
      - the handoff report of both layouts (``make handoff-report``, run
-       compact1)
+       compact2)
      - closed
 
 The bench rows pass in all twelve bench runs under the sign-off command, with

@@ -907,7 +907,7 @@ The die goal is at most 3,400,000 µm². With the margins and the row height of
 die of 3,674.16 × 918.54 µm (3,374,863 µm²) and 238 rows 3,689.28 × 922.32 µm
 (3,402,697 µm²), which is over the goal, so the core has 237 rows. It is
 3,653.76 × 895.86 µm, 7,612 sites long. By the formula of `Floorplan`_, the
-scan netlist's 921,704 µm² of cells and the macros fill 64.8% of it, against
+scan netlist's 921,741 µm² of cells and the macros fill 64.8% of it, against
 the 50% of the two revisions. The statement's 50% binds those two revisions,
 which stay as they are, and the derivative has limits of its own
 (Kettledrum-EDEC design review, row 44).
@@ -965,7 +965,7 @@ opens into the south pin gap, so 240 µm lie between engines 1 and 2. The
 outlet east of engine 3 opens into the header decoder's free area.
 
 The rows outside the channels and the outlets hold 1,720,447 µm² against
-2,813,719 µm² in the first revision. At global placement, 909,439 µm² of
+2,813,719 µm² in the first revision. At global placement, 909,475 µm² of
 cells stand in them (52.9%, against 32.4% in the first revision), and the
 clock tree, hold cells, repair buffers and spares bring that to about
 1.07 mm², about 62%. The first revision's final cells filled 39% of its free
@@ -1025,8 +1025,13 @@ grid points goes with the inverse of the pitch, so the pitch is 180 µm. East of
 the engines the south row is open for 627 µm, and a grid row through its
 middle leaves registers in its corners up to 172 µm from a cluster. Free points
 of the two macro rows therefore split into two, at the quarters of the row's
-height. The derivative has 99 clusters, 1,584 cells and 22,633 µm², 2.1% of the
-other standard cells, and every register lies within 141.4 µm of a cluster.
+height. Each gap between the macros of the north row gets two points of its
+own at its middle, since a grid point on a macro moves only north or south and
+none lands in the gaps of 119 µm on either side of ``u_flag_queue``. The
+derivative has 105 clusters, 1,680 cells and 24,005 µm², 2.2% of the other
+standard cells (74 in the band, 8 in the channels, 13 in the north row and 10 in
+the south row), and every register lies within 138.4 µm of a cluster (run
+compact2).
 
 Sources of the numbers
 ======================

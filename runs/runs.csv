@@ -61,3 +61,5 @@ eco13_rev2,2026-12-25,d3e0923,whole sign-off (edec_rev2),0.378,0.000,0.109,,0,11
 release13,2026-12-25,d3e0923,release sign-off of both revisions,0.381,0.000,0.064,,0,1109700,signoff run --release in eco13's checkout: edec and edec_rev2 SIGNOFF PASS (31 checks each) with every recorded figure within 2%
 views13,2026-12-25,d3e0923,hand-off views of both revisions,,,,,,,make views-all on eco13's layouts with the netlist of the RTL with both changes: every view check passes; LEF equal to release 1.2's; Liberty values within 0.6 ps of release 1.2's
 final13,2026-12-25,4e2b6a1,make signoff end to end (both revisions),0.381,0.000,0.064,,0,1109700,release 1.3's checkout on a clean clone: every final DEF byte-identical to eco13's; edec and edec_rev2 SIGNOFF PASS (31 checks each with the record check; 91 of 92 figures equal to eco13's); own checks and the four mask comparisons pass; exit 0 after 90 minutes
+compact1,2026-12-25,c2590ad,whole sign-off (edec_compact) stopped after the timing groups,-0.007,-0.007,,0,,,first floorplan of the compact derivative (237 rows; u_handoff in the north row; density 0.72): global route without overflow (1.10% of routing cells above 90%); sign-off setup -0.007 ns on engine 0's bool loop; fab_clk port skew 0.94 ns from the spare beat's clock gates; clock slew 161 ps at typical; stopped for compact2
+compact2,2026-12-25,a5063b8,whole sign-off (edec_compact),0.350,0.000,0.108,0,0,1108393,compact derivative with its own synthesis (release 1.3's gating) and 0.3 ns setup margin: SIGNOFF PASS with 29 checks and every goal (die 3374863 um2; 38.60 mW; cell area 1108393 um2); recorded; own checks and views pass

@@ -13,6 +13,20 @@ edec,setup_slack_ns,0.381347
 edec,synth_cells,40547
 edec,timed_endpoints,48212
 edec,wire_length_um,4.54271e+06
+edec_compact,bench_cycles_per_mb,337
+edec_compact,cell_area_um2,1.10839e+06
+edec_compact,core_area_um2,3.27326e+06
+edec_compact,die_area_um2,3.37486e+06
+edec_compact,excepted_endpoints,628
+edec_compact,exceptions,20
+edec_compact,hold_slack_ns,0.107792
+edec_compact,max_delays_ns,58.169
+edec_compact,period_ns,8.169
+edec_compact,power_mw,38.6028
+edec_compact,setup_slack_ns,0.350245
+edec_compact,synth_cells,40557
+edec_compact,timed_endpoints,48212
+edec_compact,wire_length_um,3.74548e+06
 edec_rev2,bench_cycles_per_mb,337
 edec_rev2,cell_area_um2,1.11034e+06
 edec_rev2,core_area_um2,4.1447e+06
