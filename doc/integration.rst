@@ -401,11 +401,14 @@ What integration does differently
   ``build/views/edec_compact``, every file name starting with
   ``edec_compact``). The cell is still ``edec``, so a SoC netlist does not
   change, but never mix its views with ``edec``'s.
-* Time it with its own Liberty or netlist and SPEF. Its clock insertion delay
-  is shorter, about 2.5 ns at the slow corner against 3.1 ns, because its
-  trunk runs a shorter length, so the arcs from the clock pins differ.
-* Plan the supply with the derivative's figures: the workload power and the
-  static IR drop inside the block are given in the README for its sign-off run.
+* Time it with its own Liberty or netlist and SPEF. The mean clock arrival
+  at its ``clk`` registers is 2.62 ns at the slow corner, 1.69 ns at the
+  typical one and 1.18 ns at the fast one (``edec``: 3.06, 1.98 and 1.39 ns),
+  because its trunk runs a shorter length, so every arc from the clock pins
+  differs. The port budgets and the hand-off SDC's rules are unchanged.
+* Plan the supply with the derivative's figures: the sustained workload draws
+  38.6 mW at the typical corner, and sign-off measured a static IR drop of
+  0.09% (1.08 mV) inside the block, from its TopMetal1 pins (run compact2).
   The block's claim on each rail stays at 0.5%.
 * The derivative has no second revision and no strip of its length kept free
   for the east neighbour.

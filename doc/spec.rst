@@ -950,7 +950,7 @@ outlet at 3,036.48 µm, which leaves 627 µm of the full core height south of
 
 The ring now lies across the band from the engines. The middle of its pin edge
 stands 1,856 µm from the middle of engine 0's pin edge (along x and y) and
-1,049 µm from engine 3's, within the rule of a register stage for each 2 mm,
+1,119 µm from engine 3's, within the rule of a register stage for each 2 mm,
 and the ring's seven-cycle path and the direct context path keep their cycle
 counts. The handoff report (``make handoff-report-compact``) gives the
 distance of each engine's cells from the ring and the slack of the paths
@@ -1004,6 +1004,21 @@ gaps and the lower band:
 
 The pin file ``pins/edec_compact.pins.csv`` holds every position.
 
+Netlist and repairs
+-------------------
+
+The derivative's netlist is synthesized by the flow's own script with release
+1.3's clock gating, 1,066 gates for 5,531 bits. The synthesis of the changed
+RTL alone, which release 1.3's sign-off reads as its reference, also gates the
+stream input's 69-bit spare beat. Those are ``fab_clk``'s port registers, and a
+gate there put them 0.94 ns apart from the rest (run compact1), so the
+derivative's synthesis leaves them ungated, as release 1.3's layouts do. The
+flow times its layouts with the kit's nominal extraction at both corners,
+where sign-off's slow corner takes the maximum RC, and on the derivative's
+crowded band the two read 0.26 ns apart on the engines' bool loop (run
+compact1). Its repairs at the clock tree and at global routing therefore keep
+0.3 ns of setup slack in hand.
+
 Clock, grid and spares
 ----------------------
 
@@ -1013,7 +1028,10 @@ unloaded trunk runs from the west pin along the band's centre line (y =
 arms that halve the length three times down to eight taps, one for each
 456.72 µm of the length. Gates and channels hang ahead of their taps as in
 `Clocking`_. The derivative's taps serve fewer sinks in the east, where the
-header decoder's narrow gates hang ahead of taps 6 and 7.
+header decoder's narrow gates hang ahead of taps 6 and 7. The insertion delay
+is 2.62 ns at the slow corner against 3.06 ns in the first revision, and the
+skew 0.39 ns against 0.29 ns, set by two of the engines' wide slot gates (run
+compact2).
 
 The grid keeps the first revision's straps, widths and pitches on the new
 outline: Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps at
