@@ -63,3 +63,5 @@ views13,2026-12-25,d3e0923,hand-off views of both revisions,,,,,,,make views-all
 final13,2026-12-25,4e2b6a1,make signoff end to end (both revisions),0.381,0.000,0.064,,0,1109700,release 1.3's checkout on a clean clone: every final DEF byte-identical to eco13's; edec and edec_rev2 SIGNOFF PASS (31 checks each with the record check; 91 of 92 figures equal to eco13's); own checks and the four mask comparisons pass; exit 0 after 90 minutes
 compact1,2026-12-25,c2590ad,whole sign-off (edec_compact) stopped after the timing groups,-0.007,-0.007,,0,,,first floorplan of the compact derivative (237 rows; u_handoff in the north row; density 0.72): global route without overflow (1.10% of routing cells above 90%); sign-off setup -0.007 ns on engine 0's bool loop; fab_clk port skew 0.94 ns from the spare beat's clock gates; clock slew 161 ps at typical; stopped for compact2
 compact2,2026-12-25,a5063b8,whole sign-off (edec_compact),0.350,0.000,0.108,0,0,1108393,compact derivative with its own synthesis (release 1.3's gating) and 0.3 ns setup margin: SIGNOFF PASS with 29 checks and every goal (die 3374863 um2; 38.60 mW; cell area 1108393 um2); recorded; own checks and views pass
+release14,2026-12-25,15c1c29,release sign-off (edec_compact),0.350,0.000,0.108,,0,1108393,signoff run --release on compact2's layout: SIGNOFF PASS (30 checks) with every recorded figure within 2%
+views14,2026-12-25,922993f,hand-off views (edec_compact),,,,,,,make views-compact on compact2's layout: every view check passes; LEF 3674.16 x 918.54 um with 248 pins; Liberty at slow typical and fast
