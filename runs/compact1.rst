@@ -28,7 +28,8 @@ along the band's bottom edge over the four ``u_prob_hi`` macros, where their pin
 in the outlet between engines 2 and 3, and in two spots of the band near x = 2,800 and 3,100 µm
 over and east of engine 3, where the header decoder meets the engines. Each of the eight worst
 cells reads 100%, none more. Placed timing was within the aim: setup +0.240 ns and hold
-+0.148 ns on the global routes, +0.255 and +0.139 ns on the flow's own extraction of the final
++0.148 ns on the global routes, the worst setup path the read of ``u_stage_hi`` into its capture
+register ``rd_data[0]``, +0.255 and +0.139 ns on the flow's own extraction of the final
 layout, so detailed routing was started.
 
 Spare grid

@@ -27,7 +27,10 @@ Netlist, floorplan and global route
 The derivative's synthesis gives release 1.3's 1,066 clock gates for 5,531 bits, and 40,557
 cells (release 1.3's netlist of the same RTL has 40,547). The floorplan is compact1's. The
 placement was timed at +0.337 ns on ``clk`` and +0.297 ns on ``fab_clk`` with ideal clocks, and
-the global route at +0.292 ns of setup and +0.149 ns of hold, with no overflow. The congestion
+the global route at +0.292 ns of setup and +0.149 ns of hold, with no overflow. The worst setup
+paths on the global routes are the reads of ``u_stage_hi``, from the macro to its capture
+registers (``rd_data[3]`` and ``rd_data[0]``), which carry the SRAM's 6.56 ns access; the bool
+loop of compact1 is no longer among them. The congestion
 summary of the global route (``make compact-congestion``)::
 
   congestion: 186 cells (0.47%) above 90% of their capacity
