@@ -65,3 +65,4 @@ compact1,2026-12-25,c2590ad,whole sign-off (edec_compact) stopped after the timi
 compact2,2026-12-25,a5063b8,whole sign-off (edec_compact),0.350,0.000,0.108,0,0,1108393,compact derivative with its own synthesis (release 1.3's gating) and 0.3 ns setup margin: SIGNOFF PASS with 29 checks and every goal (die 3374863 um2; 38.60 mW; cell area 1108393 um2); recorded; own checks and views pass
 release14,2026-12-25,15c1c29,release sign-off (edec_compact),0.350,0.000,0.108,,0,1108393,signoff run --release on compact2's layout: SIGNOFF PASS (30 checks) with every recorded figure within 2%
 views14,2026-12-25,922993f,hand-off views (edec_compact),,,,,,,make views-compact on compact2's layout: every view check passes; LEF 3674.16 x 918.54 um with 248 pins; Liberty at slow typical and fast
+final14,2026-12-25,f407491,make signoff end to end (both revisions and the derivative),0.350,0.000,0.064,,0,1108393,release 1.4's checkout on a clean clone: every final DEF byte-identical to eco13's and compact2's; edec and edec_rev2 SIGNOFF PASS (31 checks each) and edec_compact SIGNOFF PASS (30 checks) with the record check; own checks and the four mask comparisons pass; exit 0 after 130 minutes

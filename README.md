@@ -25,7 +25,8 @@ port budget, SRAM and test of release 1.3. It is **signed off**, and `edec` and 
 
 - Run `compact2` (`make signoff-edec_compact SIGNOFF_FLAGS=--record` from commit a5063b8) ended in `SIGNOFF PASS` with
   every goal of its locked limits, in both modes, with the equivalence and RTL checks against release 1.3's RTL
-  (`runs/compact2.rst`). `signoff run --release` then passed on it (run `release14`). Its own checks passed: outline
+  (`runs/compact2.rst`). `signoff run --release` then passed on it (run `release14`), and `make signoff` on a clean
+  clone of the release's checkout, f407491, signed off all three configurations and exited 0 (run `final14`). Its own checks passed: outline
   4:1 and utilization, port-register spread and clock latency and skew at slow and fast, scan shift through the eight
   chains, the four-state reset check on its netlist, the power breakdown, the spare report, the handoff report and the
   cell area by kind.
@@ -106,15 +107,21 @@ its routed layout: `u_handoff` now stands in the north row between `u_stage_hi` 
 pairs fill the south row from the west with the south pin gap after engine 1, and the header decoder takes the open
 south-east corner under `u_ctx_above`. The global route's congestion map is `doc/congestion_compact.png`.
 
-This section was committed as release 1.4's checkout, with the release's figures. From a5063b8 to it the commits change
+Check out commit f407491 for release 1.4: it holds this section and the release's figures, and the commits after it
+only name it here and record run `final14`. From a5063b8 to it the commits change
 no file that a layout is built from: they add the cell area table, records, pictures and guides. `signoff run
 signoff/edec_compact.toml --release` passed in compact2's checkout (run `release14`). The views of the derivative were
 made from compact2's layout (`make views-compact`, `build/views/edec_compact`): every view check passed, with a LEF of
 3,674.16 x 918.54 um and 248 pins. The specification (Compact derivative) derives the outline, macro rows, density,
 pins, clock and spare grid, the design review (rows 42 to 46) lists the plan's findings and the floorplan's, and the
 integration guide (Compact derivative) gives the footprint, the pin positions by edge and what integration does
-differently. `make signoff` on a clean clone of this checkout builds and signs off all three configurations, and is
-recorded below once it has run.
+differently.
+
+Run `final14`, `make signoff` on a clean clone of f407491, exited 0 after 130 minutes. It rebuilt every layout
+byte-identical to eco13's and compact2's, so the released stages still build `edec` and `edec_rev2` exactly as release
+1.3 did, and all three sign-offs passed (31, 31 and 30 checks), their record checks included: every figure equals
+eco13's and compact2's but the bench's simulation time. The own checks and the four mask comparisons passed
+(`runs/final14.rst`).
 
 ## Release 1.3
 
