@@ -1,0 +1,17 @@
+# Sign-off configuration of edec_fast, release 1.5: the compact derivative's slot at 130 MHz, from
+# release 1.3's RTL with the speed grade's patches
+include = ["signoff/edec_fast.limits.toml", "signoff/edec_block.toml"]
+design = "build/fast/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edec_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edec_shift.sdc"]
+
+[files]
+synth = "build/fast/synth/edec.v"
+def = "build/fast/flow/final.def"
+gds = "build/fast/flow/final.gds"
