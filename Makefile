@@ -152,6 +152,9 @@ include eco/error_clear/eco.mk
 # release 1.4: the compact derivative, release 1.3's RTL laid out anew in a smaller die
 include flow/compact.mk
 
+# release 1.5: the speed grade, release 1.3's RTL with the speed grade patches at 130 MHz
+include eco/speed_grade/source.mk
+
 # picture of the routed layout, with the spare clusters marked
 layout-picture: $(LAYOUT_DIR)/final.odb flow/layout_picture.tcl scripts/mark_spares.py spare-report
 	FLOW_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl 2>&1 | tee $(LAYOUT_DIR)/reports/layout_picture.log
