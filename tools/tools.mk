@@ -20,5 +20,8 @@ FOUR_STATE_SIM = poppy sim --threads 2 --build-threads 2 -nospecify --top four_s
 # four-state simulation of the sign-off bench
 BENCH_FOUR_STATE_SIM = poppy sim --threads 2 --build-threads 2 -nospecify --top edec_tb -f
 
+# port trace of the sign-off bench, two builds side by side
+PORT_TRACE_SIM = poppy sim --threads 2 --build-threads 2 -nospecify --top edec_tb -f
+
 # trial global route after detailed placement
 export ROUTABILITY_HOOK = tools/routability.tcl
