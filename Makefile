@@ -154,6 +154,7 @@ include flow/compact.mk
 
 # release 1.5: the speed grade, release 1.3's RTL with the speed grade patches at 130 MHz
 include eco/speed_grade/source.mk
+include flow/fast.mk
 include scripts/port_trace.mk
 
 # picture of the routed layout, with the spare clusters marked

@@ -183,7 +183,7 @@ set width [expr {$length / double($tap_count)}]
 # spread over a whole engine, and the narrow gates on wide banks hang straight on clk_early_*. The
 # other narrow gates get a tree of their own below clk_gates_*. The branches that come out early
 # are padded once the trees are built.
-proc lead_net {prefix index offset} {
+proc lead_net {prefix index offset {stages 1}} {
   global lead block band_y dbu
   set name $prefix$index
   if {![dict exists $lead $name]} {
@@ -192,9 +192,12 @@ proc lead_net {prefix index offset} {
     set box [$tap getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set feed [[$tap findITerm A] getNet]
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set feed [[[$iterm getInst] findITerm A] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set feed [[[$iterm getInst] findITerm A] getNet]
+          break
+        }
       }
     }
     dict set lead $name [trunk_buffer $name $x [expr {$band_y + $offset}] $feed]
@@ -215,6 +218,40 @@ proc gates_net {index} {
   lead_net clk_gates_ $index -10.0
 }
 
+# The SRAMs' branch and the late gates' buffers start two trunk stages before the tap, earlier than
+# the tap's own tree, and are padded to their targets once the trees are built.
+proc sram_net {index} {
+  lead_net clk_sram_ $index -20.0 2
+}
+proc late_net {index stages} {
+  lead_net clk_late${stages}_ $index [expr {-20.0 - 10.0 * $stages}] $stages
+}
+
+# Give each sink the tap of its eighth of the length. With engine regions, every cell of an engine
+# takes the tap nearest its pair's centre instead, so that its loop hangs on one tap.
+set engine_taps {}
+set engine_spans {}
+if {$engine_regions} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_engine\\\[([0-9])\\\]\.u_core\.u_prob_hi\.} [$inst getName] -> engine]} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      dict set engine_taps $engine [expr {min($tap_count - 1, max(0, int(($x - $core_left) / $width)))}]
+      dict set engine_spans $engine [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      puts "clock tree: engine $engine hangs on clk_tap_[dict get $engine_taps $engine]"
+    }
+  }
+}
+proc tap_of {inst} {
+  global engine_taps core_left width tap_count dbu
+  if {[dict size $engine_taps] && [regexp {^u_engine\\\[([0-9])\\\]\.} [$inst getName] -> engine]} {
+    return [dict get $engine_taps $engine]
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  return [expr {min($tap_count - 1, max(0, int(($x - $core_left) / $width)))}]
+}
+
 # Give each fenced u_prob_lo channel a clock buffer inside it. A tree shared with the band would
 # reach the channel's registers only through the outlets, with slow edges at the far ones.
 set channels {}
@@ -223,6 +260,11 @@ foreach region [$block getRegions] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set index [expr {min($tap_count - 1, max(0, int(($x - $core_left) / $width)))}]
+  dict for {engine span} $engine_spans {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      set index [dict get $engine_taps $engine]
+    }
+  }
   set channel_net [trunk_buffer clk_[$region getName] $x $y [early_net $index]]
   $region addInst [$block findInst clk_[$region getName]]
   dict set channels [$region getName] $channel_net
@@ -234,12 +276,14 @@ set loads [lrepeat $tap_count 0]
 set gates_ahead [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set index [expr {min($tap_count - 1, max(0, int(($x - $core_left) / $width)))}]
+  set index [tap_of $inst]
   set region [$inst getRegion]
   if {$region ne "NULL" && [dict exists $channels [$region getName]]} {
     $iterm connect [dict get $channels [$region getName]]
+    continue
+  }
+  if {$sram_clock_advance > 0 && [[$inst getMaster] isBlock]} {
+    $iterm connect [sram_net $index]
     continue
   }
   set gated [$inst findITerm GCLK]
@@ -265,7 +309,7 @@ for {set index 0} {$index < $tap_count} {incr index} {
 # legalize the trunk before the tree is built below it
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|arm|tap|early|gates|channel)_} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|arm|tap|early|gates|channel|sram)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -277,6 +321,11 @@ for {set index 0} {$index < $tap_count} {incr index} {
 }
 foreach net [dict values $channels] {
   lappend tree_nets [$net getName]
+}
+dict for {name net} $lead {
+  if {[string match clk_sram_* $name]} {
+    lappend tree_nets [$net getName]
+  }
 }
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
@@ -393,6 +442,11 @@ for {set index 0} {$index < $tap_count} {incr index} {
 dict for {name net} $channels {
   dict set roots $name $net
 }
+dict for {name net} $lead {
+  if {[string match clk_sram_* $name]} {
+    dict set roots [string range $name 4 end] $net
+  }
+}
 set wide {}
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
@@ -405,6 +459,7 @@ foreach inst [$block getInsts] {
   }
 }
 set pads 0
+set late_stages {}
 set_propagated_clock [all_clocks]
 for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
   estimate_parasitics -placement
@@ -422,9 +477,31 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
       set target [expr {max($target, [lindex $gate_means [expr {[llength $gate_means] / 2}]])}]
     }
   }
+  # Hang a gate whose bank ends later than the target by more than the allowance on a buffer one
+  # trunk stage earlier, in each of the first rounds; the rounds after pad it back up to the target.
+  set moved {}
+  if {$round <= $clock_gate_late_rounds && $clock_gate_late > 0} {
+    dict for {name mean} $means {
+      if {[string match tap_* $name] || [string match sram_* $name] || [dict exists $channels $name] ||
+        $mean - $target <= $clock_gate_late} {
+        continue
+      }
+      dict incr late_stages $name
+      set gate [$block findInst $name]
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [late_net [tap_of $gate] [expr {[dict get $late_stages $name] + 1}]]
+      lappend moved $name
+    }
+    puts [format "clock tree: round %d, %d gates later than the target by more than %.2f ns moved earlier: %s" \
+      $round [llength $moved] $clock_gate_late [expr {[llength $moved] ? [join $moved] : "none"}]]
+  }
+
+  # The SRAMs' branches aim at the target less the advance.
   set padded {}
   dict for {name mean} $means {
-    if {$round < $clock_pad_rounds && $target - $mean > $clock_pad_threshold} {
+    set aim [expr {[string match sram_* $name] ? $target - $sram_clock_advance : $target}]
+    if {$round < $clock_pad_rounds && $name ni $moved && $aim - $mean > $clock_pad_threshold} {
       pad_branch [dict get $roots $name]
       lappend padded $name
     }
@@ -432,7 +509,8 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
   if {$round == 1 || ![llength $padded]} {
     set narrow {}
     dict for {name mean} $means {
-      if {[string match tap_* $name] || [dict exists $channels $name] || [dict exists $wide $name]} {
+      if {[string match tap_* $name] || [string match sram_* $name] || [dict exists $channels $name] ||
+        [dict exists $wide $name]} {
         puts [format "clock tree: round %d, %s mean %.3f ns" $round $name $mean]
       } else {
         lappend narrow $mean
@@ -450,7 +528,7 @@ up to %.3f ns" $round $count [lindex $narrow 0] [lindex $narrow [expr {$count / 
   set high [tcl::mathfunc::max {*}[dict values $means]]
   puts [format "clock tree: round %d, branch means %.3f to %.3f ns, target %.3f ns, padded: %s" \
     $round $low $high $target [expr {[llength $padded] ? [join $padded] : "none"}]]
-  if {![llength $padded]} {
+  if {![llength $padded] && ![llength $moved]} {
     break
   }
   detailed_placement
@@ -459,12 +537,12 @@ puts "clock tree: $pads pad buffers"
 
 # Keep the trunk's buffers and wires as designed; the taps' nets belong to the trees below.
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|arm|tap|early|gates|channel|pad)_} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|arm|tap|early|gates|channel|pad|sram|late[0-9]+)_} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  if {[regexp {^clk_(trunk|arm|early)_} [$net getName]]} {
+  if {[regexp {^clk_(trunk|arm|early|late[0-9]+)_} [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

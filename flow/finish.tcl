@@ -17,7 +17,7 @@ write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
 write_verilog -include_pwr_gnd $flow_dir/final_pg.v
 
-# Time the extracted layout at each corner, with the platform's nominal rules at both.
+# Time the extracted layout at each corner, with the platform's nominal rules unless the corners scale them.
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -26,8 +26,26 @@ source $rc_file
 file mkdir $flow_dir/reports
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/final.spef
-foreach corner [dict keys $timing_corners] {
-  read_spef -corner $corner $flow_dir/final.spef
+if {[llength $rc_corner_scale]} {
+  # Scale the extracted capacitance to each corner by the SPEF's capacitance unit, as sign-off does,
+  # and time each corner on its own parasitics.
+  set spef [open $flow_dir/final.spef]
+  set text [read $spef]
+  close $spef
+  if {![regexp -line {^\*C_UNIT\s+([0-9.]+)\s+(\S+)\s*$} $text -> unit_value unit_name]} {
+    error "finish: no capacitance unit in $flow_dir/final.spef"
+  }
+  dict for {corner scale} $rc_corner_scale {
+    set spef [open $flow_dir/final_$corner.spef w]
+    puts -nonewline $spef [regsub -line {^\*C_UNIT\s+.*$} $text "*C_UNIT [expr {$unit_value * $scale}] $unit_name"]
+    close $spef
+    read_spef -corner $corner $flow_dir/final_$corner.spef
+    puts "finish: $flow_dir/final_$corner.spef holds the extracted capacitance x $scale"
+  }
+} else {
+  foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $flow_dir/final.spef
+  }
 }
 report_corner_slack $flow_dir/reports/final_slack.txt
 report_tns

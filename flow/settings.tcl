@@ -130,6 +130,22 @@ set spare_high_pins {RESET_B}
 # Repair setup to this slack at the tree and at global routing; 0 aims at slack 0.
 set setup_margin 0.0
 
+# Clock the SRAMs this much ahead of the registers, on a branch of their own off each tap; 0 hangs
+# them on the taps' trees with the registers.
+set sram_clock_advance 0.0
+
+# Hang a clock gate whose bank comes out later than its tap's registers by more than this on an
+# earlier point of the trunk, one stage a round in the first rounds; 0 leaves every gate where the
+# tree put it.
+set clock_gate_late 0.0
+set clock_gate_late_rounds 3
+
+# Place each engine's cells over its own pair, and clock its registers from the tap nearest the
+# pair's centre; 0 leaves both to placement and to the registers' positions. The fence is this
+# much larger than the engine's cells fill at the placement density.
+set engine_regions 0
+set engine_fence_margin 1.15
+
 # Repair hold to 0.15 ns, because sign-off's extraction at the fast corner reads 60 to 75 ps less
 # hold slack at the SRAM inputs than the estimated wires that the repair works on.
 set hold_margin 0.15
@@ -158,6 +174,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set rc_file $platform/setRC.tcl
 set rcx_rules $platform/IHP_rcx_patterns.rules
+
+# Capacitance scale of each timing corner on the estimated and extracted wires; empty keeps the
+# nominal values at both.
+set rc_corner_scale {}
 
 # A configuration other than edec, named by FLOW_CONFIG, changes some of the settings above.
 if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
