@@ -200,6 +200,21 @@ proc lead_net {prefix index offset {stages 1}} {
         }
       }
     }
+    # A buffer that leaves the trunk more than one stage early climbs further while the trunk net
+    # there already drives as many loads as the fanout limit.
+    global clock_fanout
+    while {$stages > 1 && [$feed getITermCount] > $clock_fanout} {
+      set driver "NULL"
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set feed [[$driver findITerm A] getNet]
+    }
     dict set lead $name [trunk_buffer $name $x [expr {$band_y + $offset}] $feed]
   }
   return [dict get $lead $name]
@@ -219,12 +234,17 @@ proc gates_net {index} {
 }
 
 # The SRAMs' branch and the late gates' buffers start two trunk stages before the tap, earlier than
-# the tap's own tree, and are padded to their targets once the trees are built.
+# the tap's own tree, and are padded to their targets once the trees are built. A late gates'
+# buffer drives as many gates as the fanout limit, and the next one starts beside it.
 proc sram_net {index} {
   lead_net clk_sram_ $index -20.0 2
 }
+set late_loads {}
 proc late_net {index stages} {
-  lead_net clk_late${stages}_ $index [expr {-20.0 - 10.0 * $stages}] $stages
+  global late_loads clock_fanout
+  dict incr late_loads ${stages}_$index
+  set copy [expr {([dict get $late_loads ${stages}_$index] - 1) / $clock_fanout}]
+  lead_net clk_late${stages}_ [expr {$copy ? "${index}_$copy" : $index}] [expr {-20.0 - 10.0 * $stages - 2.5 * $copy}] $stages
 }
 
 # Give each sink the tap of its eighth of the length. With engine regions, every cell of an engine

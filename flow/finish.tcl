@@ -48,6 +48,14 @@ if {[llength $rc_corner_scale]} {
   }
 }
 report_corner_slack $flow_dir/reports/final_slack.txt
+if {[llength $rc_corner_scale]} {
+  # List the worst setup endpoints at the slow corner, to compare with sign-off's slack.
+  set endpoints [open $flow_dir/reports/final_endpoints.tsv w]
+  foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+    puts $endpoints "[get_full_name [$path pin]]\t[format %.4f [sta::time_sta_ui [$path slack]]]"
+  }
+  close $endpoints
+}
 report_tns
 report_checks -path_delay max -group_path_count 10 -corner slow -digits 3 > $flow_dir/reports/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -corner fast -digits 3 > $flow_dir/reports/final_hold.txt
