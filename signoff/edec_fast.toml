@@ -11,7 +11,11 @@ sdc = ["constraints/edec_fast_func.sdc"]
 name = "shift"
 sdc = ["constraints/edec_shift.sdc"]
 
+# the routed layout's folder; a trial layout elsewhere is read with -D layout=FOLDER
+[vars]
+layout = "build/fast/flow"
+
 [files]
 synth = "build/fast/synth/edec.v"
-def = "build/fast/flow/final.def"
-gds = "build/fast/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"

@@ -12,8 +12,26 @@ applies this folder's patches to a copy of that copy, as releases 1.2 and 1.3 di
 with ``make speed-grade-source``, and ``signoff run signoff/edec_fast.toml`` reads the result
 through ``build/fast/design.json``.
 
-The timing reasons given for the hunks rest on the timing reports that the specification lists in
-its section Speed grade.
+The timing reasons of the hunks come from run budget1, which timed the compact derivative's routed
+layout (run compact2) at 7.692 ns on sign-off's slow extraction with ``scripts/path_groups.tcl``:
+
+============================  ========  =====================================================
+Group                         Slack ns  Worst path
+============================  ========  =====================================================
+bool loop, first cycle        −0.074    ``u_engine[1].u_core.u_token.node[0]`` to
+                                        ``u_engine[1].u_core.u_bool.split[7]``
+bool loop, second cycle       +0.662    ``u_engine[1].u_core.u_bool.split[0]`` to a clock
+                                        gate's enable
+token start                   +0.328    ``u_engine[1].u_core.u_prob_lo.rd_data[13]`` to
+                                        ``u_engine[1].u_core.u_bool.split[7]``
+============================  ========  =====================================================
+
+The first cycle misses through the 11-way select, which ``bool_select.patch`` moves into the
+second cycle. The second cycle then takes that select beside the compare, so
+``bool_outcomes.patch`` takes the pick of range and value out from before the zero count. The
+first revision's worst loop path, from ``u_bool.split`` to ``u_window.remaining``, carried a hold
+delay cell for a path from frame control, which ``engine_config.patch`` removes (the
+specification's sections Speed grade and SRAM timing and hold).
 
 Files
 -----

@@ -28,8 +28,9 @@ $(SPEED_SRC)/applied: $(ERROR_CLEAR_SRC)/applied $(SPEED_PATCHES)
 	diff -r $(ERROR_CLEAR_SRC)/tb $(SPEED_SRC)/tb || (echo "speed-grade-source: the testbench differs from release 1.3's"; exit 1)
 	touch $@
 
-# Point release 1.3's design description at the copy and set clk to the speed grade's period.
-# SPEED_PERIOD_NS sets the period of clk; fab_clk keeps its own.
+# Point release 1.3's design description at the copy, set clk to the speed grade's period and name
+# the speed grade's functional constraints. SPEED_PERIOD_NS sets the period of clk; fab_clk keeps
+# its own.
 define SPEED_DESIGN
 	python3 -c 'import json, os, sys; \
 	design = json.load(open(sys.argv[1])); \
@@ -38,6 +39,7 @@ define SPEED_DESIGN
 	design["bench"]["files"] = [move(name) for name in design["bench"]["files"]]; \
 	clock = next(clock for clock in design["clocks"] if clock["port"] == "clk"); \
 	clock["period_ns"] = clock["target_ns"] = float(sys.argv[4]); \
+	design["flow"]["sdc"] = ["constraints/edec_fast_func.sdc"]; \
 	json.dump(design, open(sys.argv[5], "w"), indent=2); \
 	open(sys.argv[5], "a").write("\n")' $(1) $(2) $(3) $(SPEED_PERIOD_NS) $(4)
 endef
