@@ -53,7 +53,7 @@ fast-congestion: $(FAST_NETLIST)
 # slack by path group at global routing, on the flow's own estimate of sign-off's RC, and of the
 # routed layout on its extracted parasitics of each corner
 GROUPS_RUN = FLOW_CONFIG=fast $(PLACE_AND_ROUTE) scripts/path_groups.tcl
-FAST_GROUPS_DIR := $(CHECK_DIR)/path_groups/edec_fast
+FAST_GROUPS_DIR = $(CHECK_DIR)/path_groups/edec_fast
 
 fast-groups: fast-route-global
 	@mkdir -p $(FAST_GROUPS_DIR)
@@ -110,7 +110,7 @@ power-breakdown-fast: fast
 four-state-fast: $(FAST_NETLIST) $(SPEED_DIR)/design.json
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/four_state.py --netlist $(FAST_NETLIST) --source-root $(SPEED_SRC)
 
-FAST_HANDOFF_DIR := $(CHECK_DIR)/handoff/edec_fast
+FAST_HANDOFF_DIR = $(CHECK_DIR)/handoff/edec_fast
 handoff-report-fast: fast scripts/handoff_report.tcl
 	@mkdir -p $(FAST_HANDOFF_DIR)
 	HANDOFF_LAYOUT=$(FAST_DIR)/final.def HANDOFF_SPEF=$(FAST_DIR)/final_slow.spef HANDOFF_CORNER=slow \
@@ -135,9 +135,26 @@ compare-pins-fast: pins-fast scripts/compare_pins.py
 # every output port of the patched RTL against release 1.3's over every bench run
 port-trace-check: port-trace-fast
 
+# the flow's setup slack against sign-off's on sign-off's worst 20 endpoints
+FAST_SIGNOFF_STA = $(BUILD)/signoff/edec_fast/timing/func/slow_1p08V_125C/sta.tsv
+.PHONY: compare-slack-fast compare-slack-fast-demo
+compare-slack-fast: fast scripts/compare_slack.py
+	@mkdir -p $(CHECK_DIR)/compare_slack
+	scripts/compare_slack.py --signoff $(FAST_SIGNOFF_STA) --flow $(FAST_DIR)/reports/final_endpoints.tsv \
+	  | tee $(CHECK_DIR)/compare_slack/edec_fast.txt
+
+# Show the comparison failing where the flow's list lacks one of sign-off's worst endpoints.
+compare-slack-fast-demo: fast scripts/compare_slack.py
+	@mkdir -p $(CHECK_DIR)/compare_slack/demo
+	tail -n +2 $(FAST_DIR)/reports/final_endpoints.tsv > $(CHECK_DIR)/compare_slack/demo/short.tsv
+	! scripts/compare_slack.py --signoff $(FAST_SIGNOFF_STA) --flow $(CHECK_DIR)/compare_slack/demo/short.tsv \
+	  > $(CHECK_DIR)/compare_slack/demo/demo.log 2>&1
+	grep "FAIL the flow lists no slack" $(CHECK_DIR)/compare_slack/demo/demo.log
+	@echo "compare-slack-fast-demo: the comparison failed on the short list, as it must"
+
 own-checks-fast: fast
 	$(MAKE) -k outline-fast scan-shift-fast clock-report-fast spare-report-fast power-breakdown-fast \
-	  four-state-fast handoff-report-fast cell-area-fast fast-groups-final port-trace-check
+	  four-state-fast handoff-report-fast cell-area-fast fast-groups-final port-trace-check compare-slack-fast
 	$(MAKE) compare-pins-fast
 
 # hand-off views of the speed grade, with its pin file

@@ -234,7 +234,9 @@ foreach clock $clock_names {
 }
 set unclocked 0
 foreach pin $register_pins {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  # The 1P 256x64 view does not mark its cell as a macro, so the SRAMs are also taken by name.
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match RM_* [get_property $cell ref_name]]} continue
   set clocks [clock_of $pin]
   set value [latency $pin]
   if {[llength $clocks] != 1 || $value eq ""} {

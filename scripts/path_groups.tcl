@@ -145,6 +145,27 @@ foreach {group description filter} $groups {
       [get_full_name [get_property $path endpoint]]]
   }
 }
+# count the delay cells that drive the data pins of each engine's loop registers
+set loop_pattern {^u_engine\\\[([0-9])\\\]\.u_core\.(u_bool|u_token|u_window)\.}
+set loop_delays [dict create 0 0 1 0 2 0 3 0]
+set loop_registers 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || ![regexp $loop_pattern [$inst getName] -> engine]} {
+    continue
+  }
+  incr loop_registers
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$data getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
+      dict incr loop_delays $engine
+    }
+  }
+}
+say "path_groups: $loop_registers loop registers, delay cells at their data pins by engine: [join [lmap {engine count} $loop_delays {expr {"$engine $count"}}] {, }]"
+
 say ""
 say [format "%-16s %8s %8s  %s" group slack_ns data_ns "startpoint -> endpoint"]
 foreach line $details {
