@@ -481,19 +481,19 @@ exception-endpoints-demo: scripts/exception_endpoints.tcl
 	grep "FAIL .*edec_common.sdc:[0-9]*: set_max_delay -to matches nothing" $(EXCEPTION_DIR)/demo/demo.log
 	@echo "exception-endpoints-demo: the script failed on the renamed synchronizer, as it must"
 
-# Whole sign-off of both revisions and the derivative, two side by side, then the checks that
-# sign-off does not make.
+# Whole sign-off of both revisions, the compact derivative and the speed grade, two side by side,
+# then the checks that sign-off does not make.
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 .PHONY: signoff signoff-edec signoff-edec_rev2 own-checks outline outline-rev2 scan-shift-rev2 clock-report-rev2
 SIGNOFF_FLAGS ?=
 
-signoff: error-clear compact
-	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2 signoff-edec_compact; status=$$?; \
+signoff: error-clear compact fast
+	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2 signoff-edec_compact signoff-edec_fast; status=$$?; \
 	  $(MAKE) own-checks error-clear-masks LAYOUT_DIR=$(ERROR_CLEAR_EDEC) LAYOUT_REV2_DIR=$(ERROR_CLEAR_REV2) \
 	    FOUR_STATE_NETLIST=$(ERROR_CLEAR_SYNTH)/edec.v FOUR_STATE_SOURCES=$(ERROR_CLEAR_SRC) && \
-	  $(MAKE) own-checks-compact && exit $$status
+	  $(MAKE) own-checks-compact && $(MAKE) own-checks-fast && exit $$status
 
-signoff-edec signoff-edec_rev2 signoff-edec_compact: signoff-%:
+signoff-edec signoff-edec_rev2 signoff-edec_compact signoff-edec_fast: signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff/$*.log; exit $$status
