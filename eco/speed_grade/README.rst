@@ -2,7 +2,7 @@ Speed grade RTL
 ===============
 
 Release 1.5's speed grade ``edec_fast`` runs ``clk`` at 7.692 ns (130 MHz) instead of 8.169 ns.
-Its RTL is release 1.3's with four patches to the row engines' bool loop and to the frame
+Its RTL is release 1.3's with five patches to the row engines' bool loop and to the frame
 configuration that the engines read. Each bool still takes two cycles and at most two idle cycles
 lie between tokens, so every port behaves exactly as in release 1.3, cycle for cycle. The
 testbench is release 1.3's, unchanged, and the speed grade is judged by it.
@@ -36,22 +36,23 @@ specification's sections Speed grade and SRAM timing and hold).
 Files
 -----
 
-=========================  =======================================================================
-File                       Content
-=========================  =======================================================================
-``bool_select.patch``      the node's probability select moves from the split cycle into the
-                           compare cycle
-``bool_outcomes.patch``    both outcomes of a bool are normalized beside the compare
-``engine_config.patch``    each engine keeps its own copy of the frame configuration that it
-                           reads
-``idle_check.patch``       the assertion on the idle cycles between tokens
-``idle_demo.patch``        one more idle cycle before each token, for the assertion's
-                           demonstration only
-``source.mk``              copies ``build/error_clear/src/rtl`` and ``tb`` to ``build/fast/src``,
-                           applies the first four patches in order, refusing any offset or fuzz,
-                           checks the testbench against release 1.3's and writes
-                           ``build/fast/design.json``, and holds the demonstration's target
-=========================  =======================================================================
+==============================  =======================================================================
+File                            Content
+==============================  =======================================================================
+``bool_select.patch``           the node's probability select moves from the split cycle into the
+                                compare cycle
+``bool_outcomes.patch``         both outcomes of a bool are normalized beside the compare
+``engine_config.patch``         each engine keeps its own copy of the frame configuration that it
+                                reads
+``idle_check.patch``            the assertion on the idle cycles between tokens
+``engine_config_gate.patch``    a clock gate on each engine's copy of the configuration
+``idle_demo.patch``             one more idle cycle before each token, for the assertion's
+                                demonstration only
+``source.mk``                   copies ``build/error_clear/src/rtl`` and ``tb`` to ``build/fast/src``,
+                                applies the first five patches in order, refusing any offset or fuzz,
+                                checks the testbench against release 1.3's and writes
+                                ``build/fast/design.json``, and holds the demonstration's target
+==============================  =======================================================================
 
 Each patch begins with a short text that gives the reason of each hunk, and ``patch`` skips that
 text.
@@ -61,8 +62,8 @@ Steps
 
 #. ``make speed-grade-source`` makes ``build/error_clear/src`` if needed, copies its ``rtl/`` and
    ``tb/`` to ``build/fast/src`` and applies ``bool_select.patch``, ``bool_outcomes.patch``,
-   ``engine_config.patch`` and ``idle_check.patch`` in that order. Each patch touches ``rtl/``
-   alone, and the target compares ``tb/`` with release 1.3's and stops on any difference.
+   ``engine_config.patch``, ``idle_check.patch`` and ``engine_config_gate.patch`` in that order.
+   Each patch touches ``rtl/`` alone, and the target compares ``tb/`` with release 1.3's and stops on any difference.
 #. The same target writes ``build/fast/design.json`` from ``build/error_clear/design.json``. The
    file lists point at the copy, and the ``clk`` entry's period and target are 7.692 ns. ``fab_clk``
    keeps 10.0 ns, and the bench runs are release 1.3's.
@@ -134,6 +135,14 @@ Hunk     Change and reason
 ``next_token_within_3_cycles``. After the second cycle of a token's last bool, when another token
 of the macroblock follows, the decoder must be back in ``TOKEN_SPLIT`` within three cycles, unless
 an abort or reset has sent it to ``TOKEN_IDLE``.
+
+``engine_config_gate.patch`` changes ``rtl/edec_row_engine.sv`` once more. The copy loads once a
+frame, and its 264 ungated bits drew 1.45 mW of the workload's 43.28 mW in run fast3, over the goal
+of 43.0 mW, because synthesis gave the bank no gate for its load enable from frame control. Its one
+hunk clocks the copy from an ``edec_clock_gate`` on ``cfg_load``, with the test enable on
+``scan_en``, as the engine's slots are clocked. The pending configuration changes only on a
+configuration beat, and none is taken while one is pending, so the value is stable at the gated
+edge.
 
 ``idle_demo.patch`` adds the state ``TOKEN_HOLD`` between ``TOKEN_WAIT`` and ``TOKEN_SPLIT``, so
 every token has three idle cycles before its first bool. On that copy the ``tokens`` run still

@@ -3,7 +3,7 @@
 SPEED_DIR := $(BUILD)/fast
 SPEED_SRC := $(SPEED_DIR)/src
 SPEED_PATCHES := eco/speed_grade/bool_select.patch eco/speed_grade/bool_outcomes.patch \
-  eco/speed_grade/engine_config.patch eco/speed_grade/idle_check.patch
+  eco/speed_grade/engine_config.patch eco/speed_grade/idle_check.patch eco/speed_grade/engine_config_gate.patch
 SPEED_PERIOD_NS := 7.692
 
 .PHONY: speed-grade-source speed-grade-idle-demo
