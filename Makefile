@@ -116,8 +116,15 @@ $(FLOW_DIR)/8_droute.odb: $(FLOW_DIR)/7_groute.odb flow/route_detail.tcl $(LAYOU
 route-global: $(FLOW_DIR)/7_groute.odb
 route-detail: $(FLOW_DIR)/8_droute.odb
 
+# The speed grade repairs the routed layout's timing in a stage of its own (routed_repair in
+# flow/fast.tcl), which finish then reads.
+ROUTED_STAGE := $(if $(filter fast,$(FLOW_CONFIG)),8_1_repair,8_droute)
+
+$(FLOW_DIR)/8_1_repair.odb: $(FLOW_DIR)/8_droute.odb flow/route_repair.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
+	$(PLACE_AND_ROUTE) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/8_1_repair.log
+
 # fillers, final database, DEF, netlist and extracted timing
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/8_droute.odb flow/finish.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(ROUTED_STAGE).odb flow/finish.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
 	$(PLACE_AND_ROUTE) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/final.log
 
 finish: $(FLOW_DIR)/final.odb

@@ -34,3 +34,7 @@ set engine_regions 1
 # and 0.20 ns gives about 146 ps against sign-off's 150 ps, before the maximum RC that the tree is
 # now built on.
 set clock_max_slew 0.20
+
+# Repair the last setup misses on the routed layout's extraction. A long net from engine 3's window
+# to the staging arbiter read +0.03 ns on the global routes and -0.40 ns once routed (run fast6).
+set routed_repair 1

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set_thread_count $layout_threads
-read_db $flow_dir/8_droute.odb
+read_db $flow_dir/[expr {$routed_repair ? "8_1_repair" : "8_droute"}].odb
 
 # fill the rows and tie the fillers' rails
 filler_placement $fill_cells

@@ -150,6 +150,12 @@ set engine_fence_margin 1.15
 # hold slack at the SRAM inputs than the estimated wires that the repair works on.
 set hold_margin 0.15
 
+# Repair the routed layout's timing on its extraction in a stage of its own (flow/route_repair.tcl),
+# with hold to this slack, which only the changed nets' new routes can move; 0 ends the flow at
+# detailed routing. The Makefile runs the stage for the configurations that set it.
+set routed_repair 0
+set routed_hold_margin 0.02
+
 # Keep limits with margin, because delay cells and long wires into the SRAMs read slower once
 # extracted than estimated.
 set slew_margin 40
