@@ -538,11 +538,13 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/edec.v
 VIEW_PINS := pins/$(VIEW_NAME).pins.csv
 export VIEWS_DIR VIEW_NAME
 
-# The models are timed without the input driving cell, which would count into every arc.
+# The models are timed without the input driving cell, which would count into every arc. The
+# functional mode is the configuration's own (VIEW_FUNC_SDC).
+VIEW_FUNC_SDC ?= constraints/edec_func.sdc
 $(VIEWS_DIR)/model_sdc/edec_func.sdc: $(SDC_FILES)
 	@mkdir -p $(VIEWS_DIR)/model_sdc
 	grep -v '^set_driving_cell' constraints/edec_common.sdc > $(VIEWS_DIR)/model_sdc/edec_common.sdc
-	cp constraints/edec_func.sdc $@
+	cp $(VIEW_FUNC_SDC) $@
 
 $(VIEWS_DIR)/$(VIEW_NAME)_typ.spef $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(VIEWS_DIR)/$(VIEW_NAME)_fast.spef &: \
     $(VIEW_FLOW_DIR)/final.def flow/views_timing.tcl $(FLOW_SETTINGS)

@@ -161,4 +161,4 @@ own-checks-fast: fast
 .PHONY: views-fast
 views-fast: fast pins-fast
 	$(MAKE) views PINS_REQUIRED=1 FLOW_CONFIG=fast VIEW_FLOW_DIR=$(FAST_DIR) SYNTH_NETLIST=$(FAST_NETLIST) \
-	  VIEW_NAME=edec_fast
+	  VIEW_NAME=edec_fast VIEW_FUNC_SDC=constraints/edec_fast_func.sdc

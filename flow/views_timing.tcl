@@ -44,7 +44,7 @@ read_spef $views_dir/${view_name}_$corner.spef
 
 # Source the sign-off constraints at the top level, so their port groups and budgets stay readable.
 set ::clock_tree_built 1
-set source_file constraints/edec_$mode.sdc
+set source_file [expr {$mode eq "func" ? $sdc_func : "constraints/edec_$mode.sdc"}]
 source $source_file
 set tag ${view_name}_${mode}_$corner
 write_sdc -no_timestamp -digits 6 $views_dir/check/$tag.source.sdc
