@@ -130,7 +130,16 @@ pins-fast: fast scripts/write_pins.tcl
 	  | tee $(PINS_CHECK_DIR)/pins_fast.log
 
 compare-pins-fast: pins-fast scripts/compare_pins.py
-	scripts/compare_pins.py pins/edec_compact.pins.csv pins/edec_fast.pins.csv 2>&1 | tee $(PINS_CHECK_DIR)/compare_fast.txt
+	scripts/compare_pins.py --same-outline pins/edec_compact.pins.csv pins/edec_fast.pins.csv 2>&1 \
+	  | tee $(PINS_CHECK_DIR)/compare_fast.txt
+
+# Show the comparison failing where the outline's east edge moves, as the second revision's does.
+.PHONY: compare-pins-fast-demo
+compare-pins-fast-demo: scripts/compare_pins.py
+	@mkdir -p $(PINS_CHECK_DIR)/demo
+	! scripts/compare_pins.py --same-outline pins/edec.pins.csv pins/edec_rev2.pins.csv > $(PINS_CHECK_DIR)/demo/same_outline.log 2>&1
+	grep "die: the east edge moved" $(PINS_CHECK_DIR)/demo/same_outline.log
+	@echo "compare-pins-fast-demo: the comparison failed on the cut outline, as it must"
 
 # every output port of the patched RTL against release 1.3's over every bench run
 port-trace-check: port-trace-fast

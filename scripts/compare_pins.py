@@ -115,7 +115,7 @@ def compare_shape(old, new, shift, new_die_right):
     return wrong
 
 
-def compare(first_path, second_path):
+def compare(first_path, second_path, same_outline=False):
     try:
         first_die, first_ports, first_macros = read_pin_file(first_path)
         second_die, second_ports, second_macros = read_pin_file(second_path)
@@ -137,6 +137,8 @@ def compare(first_path, second_path):
             failures.append(f"die: the {side} edge moved")
     if first_die["y"] + first_die["top"] != second_die["y"] + second_die["top"]:
         failures.append("die: the north edge moved")
+    if same_outline and shift != 0:
+        failures.append("die: the east edge moved, and the outline must stay")
 
     # ports present in one revision only
     for name in sorted(set(first_ports) - set(second_ports)):
@@ -170,7 +172,10 @@ def compare(first_path, second_path):
         count = counts[edge]
         say(f"{edge:5} {count['pins']:4} pins, {count['wrong']} moved or changed")
     east = counts["east"]
-    say(f"east  {east['pins']:4} pins, {east['pins'] - east['wrong']} moved with the edge, {east['wrong']} not")
+    if same_outline:
+        say(f"east  {east['pins']:4} pins, {east['wrong']} moved or changed")
+    else:
+        say(f"east  {east['pins']:4} pins, {east['pins'] - east['wrong']} moved with the edge, {east['wrong']} not")
     if counts["core"]["pins"]:
         core = counts["core"]
         say(f"core  {core['pins']:4} signal pins off the edges, {core['wrong']} moved or changed")
@@ -223,7 +228,10 @@ def compare(first_path, second_path):
     if failures:
         say(f"FAIL, {len(failures)} differences between the revisions")
         return 1
-    say("PASS, kept pins and macros in place, east pins moved with the edge")
+    if same_outline:
+        say("PASS, every pin of every edge and every macro in place")
+    else:
+        say("PASS, kept pins and macros in place, east pins moved with the edge")
     return 0
 
 
@@ -276,8 +284,10 @@ def main():
     parser = argparse.ArgumentParser(description="compare the pins and macros of the two revisions of edec")
     parser.add_argument("first", help="pin file of the first revision")
     parser.add_argument("second", help="pin file of the second revision")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="hold the east edge and its pins in place too, for a layout in the same slot")
     arguments = parser.parse_args()
-    return compare(arguments.first, arguments.second)
+    return compare(arguments.first, arguments.second, arguments.same_outline)
 
 
 if __name__ == "__main__":
