@@ -20,7 +20,11 @@ interface specification and the layout patch and simulated the cases. Finding
 41 was found while the testbench was written for that change. Findings 42 to
 44 come from the review of the plan of the compact derivative of release 1.4,
 and findings 45 and 46 from the first layouts of its floorplan (runs compact1
-and compact2).
+and compact2). Findings 47 to 50 come from the review of the plan of the speed
+grade of release 1.5, by a reviewer who had no part in it and read the plan,
+the derivative's limits and the measured runs. Findings 51 to 59 were found in
+the speed grade's own trials and runs (runs fast0 to fast6) and in the review
+of its RTL patches.
 Every fix is now part of the specification and the interface specification.
 
 Bench runs are named as in the specification (Scan and test). The two
@@ -474,6 +478,148 @@ resets.
        0.144 ns or more.
      - the handoff report of both layouts (``make handoff-report``, run
        compact2)
+     - closed
+   * - 47
+     - Moving the probability select out of the first cycle leaves the worst
+       loop path failing: the first revision's worst loop path ran in the
+       second cycle, from ``u_bool.split[1]`` to ``u_window.remaining[20]``,
+       with a 0.60 ns hold cell on it for a short path from
+       ``u_frame_ctrl.frame_cfg`` on another tap. With 0.318 ns of setup a
+       cycle has 7.14 ns, and the path misses by about 0.10 ns.
+     - high
+     - Both cycles are budgeted at 7.14 ns less skew. The second cycle
+       computes both outcomes with their own normalizing shifts beside the
+       compare, and each engine keeps its own copy of the configuration that it
+       reads, on its loop's tap.
+     - each loop cycle's worst slack and the delay cells on loop endpoints
+       before and after, and sign-off's setup at 7.692 ns (runs budget1 and
+       fast6)
+     - closed
+   * - 48
+     - The moved select adds a third idle cycle between tokens: a probability
+       register loaded only in a second cycle is ready one edge after the
+       capture register at a token's first bool, so an engine needs about
+       1,500 cycles a macroblock instead of 1,350, and the ports change.
+     - high
+     - The multiply reads a three-way select of the probability register and
+       bytes 0 and 1 of the captured word, chosen by the first-bool flag and
+       the token's start node.
+     - the port trace of every bench run against release 1.3's RTL
+       (``make port-trace-fast``), 337 cycles a macroblock on the workload,
+       and the assertion on the idle cycles between tokens with its failing
+       demonstration (``make speed-grade-idle-demo``)
+     - closed
+   * - 49
+     - Crossings were to keep bounds in ``fab_clk`` periods. Two pops of the
+       Gray read pointer 7.692 ns apart, with bit 0 on a 9.5 ns path and bit 1
+       on a 0.3 ns one, let a ``fab_clk`` edge sample pointer 3 instead of 2,
+       and the write side overwrites an unread beat.
+     - medium
+     - Every crossing is bounded by one period of its launching clock,
+       7.692 ns from ``clk`` and 10 ns from ``fab_clk``, in the speed grade's
+       constraints and its hand-off constraints.
+     - the constraints as sign-off reads them (7.692 ns on the read pointer,
+       the freed-beat counts, the ``clk`` reset level and ``rst_n``, 10 ns on
+       the others) and sign-off's crossings check (run fast6)
+     - closed
+   * - 50
+     - A locked setup uncertainty of 0.231 ns is above the SDC's
+       0.03 × 7.692 = 0.23076 ns and fails sign-off's constraints check.
+     - low
+     - The lock holds 0.2307 ns, 3% rounded down.
+     - sign-off's constraints check (run fast6)
+     - closed
+   * - 51
+     - Engine fences over the whole band keep every other unit out, since a
+       fence holds only its members. With the engines' registers fenced
+       (synthesis names no other cell by its unit), global placement ended at
+       5.11 m of wire against 2.74 m without fences, and the spare stage found
+       1,567 registers over 150 µm from a cluster, the farthest 306 µm.
+     - high
+     - A fence rises from the pair only as high as the engine's cells fill at
+       the placement density with 15% to spare, and a cell joins an engine
+       when every labelled cell on its nets of at most 16 pins belongs to it:
+       3.48 m of wire, every register within 150 µm of a cluster.
+     - the global placement and spare stage of run fast0
+     - closed
+   * - 52
+     - Moving late gates earlier in every padding round chases the pads' own
+       overshoot: 47, 151 and 129 gates moved in three rounds, 880 pads, and
+       1,139,028 µm² of cells at global routing, within 2,700 µm² of the goal
+       before the RTL changes.
+     - medium
+     - Late gates move once, as the trees are built, and only when over
+       0.15 ns late: 21 gates moved, 581 pads, 1,120,860 µm².
+     - the clock tree stage of run fast0
+     - closed
+   * - 53
+     - The buffers that take the late gates drive every moved gate of their
+       tap: sign-off's fanout check read 64 loads on ``clk_late2_3`` against
+       the limit of 8.
+     - medium
+     - A late gates' buffer takes as many gates as the fanout limit, and the
+       next one starts beside it.
+     - sign-off's electrical check (runs fast1, fast2 and fast6)
+     - closed
+   * - 54
+     - In a session with both corners, the global-route estimate with the slow
+       corner's wire values set for that corner alone read a path in the band
+       0.24 ns faster than with them set for every corner, so the flow's repair
+       can stop short of what sign-off reads.
+     - medium
+     - The values without a corner are the slow corner's, and each corner gets
+       its own too. The run record compares the flow's and sign-off's slack on
+       the worst 20 endpoints of the final layout.
+     - the comparison of run fast6
+     - closed
+   * - 55
+     - The locked bench does not catch a third idle cycle between tokens: with
+       one more idle cycle and the assertion off, every run passes and the
+       workload prints 373 cycles a macroblock.
+     - medium
+     - The assertion on the idle cycles between tokens is in the RTL, and the
+       port trace compares every bench run against release 1.3 cycle for
+       cycle. The bench itself is locked and stays as it is.
+     - ``make speed-grade-idle-demo`` and ``make port-trace-demo``
+     - closed
+   * - 56
+     - ``abort`` still reaches the loop registers from frame control on
+       another tap, and ``frame_cfg_load`` with the 66 configuration bits runs
+       to all four engines in one cycle.
+     - low
+     - None in the RTL. Both are timed paths of one cycle: the paths out of
+       frame control keep +0.895 ns of setup at the slow corner in the final
+       layout.
+     - the slack by path group of run fast6, and sign-off's setup and hold
+     - closed
+   * - 57
+     - The workload drew 43.28 mW against the goal of 43.0 mW. The four
+       engines' copies of the configuration, 264 bits that load once a frame,
+       drew 1.45 mW ungated, because synthesis gives no gate to a bank whose
+       load enable comes from frame control.
+     - high
+     - Each copy takes its clock from a gate on its load.
+     - sign-off's power and goals (runs fast3 and fast6)
+     - closed
+   * - 58
+     - The read requests from the engines' windows to the staging arbiter run
+       up to 2 mm across the band. One read +0.03 ns on the global routes and
+       −0.40 ns once routed in detail, so a layout can pass global routing and
+       miss setup.
+     - medium
+     - A stage after detailed routing repairs setup and hold on the routed
+       layout's own scaled extraction and routes the changed nets again.
+     - the flow's slack before and after the stage, and sign-off's setup (run
+       fast6)
+     - closed
+   * - 59
+     - The hand-off views read the released functional constraints by name, so
+       the speed grade's first Liberty models, hand-off SDC and reports were
+       timed at 8.169 ns.
+     - medium
+     - The views take the configuration's own functional constraints.
+     - the views' SDC of each mode and corner at 7.692 ns, and the view
+       checks (``make views-fast``)
      - closed
 
 The bench rows pass in all twelve bench runs under the sign-off command, with

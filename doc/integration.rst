@@ -413,6 +413,47 @@ What integration does differently
 * The derivative has no second revision and no strip of its length kept free
   for the east neighbour.
 
+Speed grade
+===========
+
+Release 1.5 adds ``edec_fast``, the compact derivative's bin for a ``clk`` of
+130.0 MHz (7.692 ns). Its footprint, pins, ports, clocks other than ``clk``,
+modes, port budgets in ns, records and reset sequence are ``edec_compact``'s,
+and every port behaves as in release 1.3 in every cycle, so everything said
+above for the compact derivative holds for it but the clock and the figures of
+its own layout. The pin comparison against ``edec_compact`` shows 0 moved pins
+on every edge and 0 moved macros (``make compare-pins-fast``), so the same
+abstract slot and the same SoC wiring serve both.
+
+What integration does differently
+---------------------------------
+
+* Clock ``clk`` at 7.692 ns with 0.2307 ns of setup uncertainty (3%), and keep
+  ``fab_clk`` at 10 ns and scan shift at 40 ns. The port budgets stay in ns,
+  so the west edge's status and scan budgets (50% of the period) shrink with
+  the period.
+* Read the speed grade's own views (``make views-fast``, in
+  ``build/views/edec_fast``, every file name starting with ``edec_fast``),
+  never ``edec_compact``'s. The cell is still ``edec``.
+* Use the speed grade's constraints (``constraints/edec_fast_func.sdc`` and the
+  shift mode, or the hand-off SDC by mode and corner). Every crossing is bounded
+  by one period of its launching clock, 7.692 ns from ``clk`` and 10 ns from
+  ``fab_clk``. Keep those bounds when the SDC is merged, since a Gray code is
+  safe only while its bits arrive within one launch period.
+* Time it with its own Liberty or netlist and SPEF. Its Liberty arcs differ
+  from ``edec_compact``'s, because the netlist, the tree and the repairs are
+  new: the mean clock arrival at its ``clk`` registers is 2.78 ns at the
+  slow corner, 1.79 ns at the typical one and 1.24 ns at the fast one
+  (``edec_compact``: 2.62, 1.69 and 1.18 ns, run compact2). The 13 SRAMs are
+  clocked 0.42 ns ahead of the registers at the slow corner on purpose, which
+  shows only inside the block.
+* Plan the supply with the speed grade's figures: the sustained workload
+  draws 40.9 mW at the typical corner, and sign-off measured a static IR drop
+  of 0.12% (1.44 mV) inside the block (run fast6). The block's claim on each rail stays
+  at 0.5%.
+* The block decodes in the same number of cycles (337 a macroblock on the
+  workload), so a macroblock takes about 6% less time.
+
 Duties of the neighbours
 ========================
 

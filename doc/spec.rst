@@ -1051,6 +1051,223 @@ standard cells (74 in the band, 8 in the channels, 13 in the north row and 10 in
 the south row), and every register lies within 138.4 µm of a cluster (run
 compact2).
 
+Speed grade
+===========
+
+Release 1.5 adds ``edec_fast``, a faster bin of the compact derivative that
+runs ``clk`` at 130.0 MHz (7.692 ns) instead of 122.4 MHz. It keeps the compact
+derivative's die of 3,674.16 × 918.54 µm, every pin at its position, the macro
+rows and the 13 SRAMs, release 1.3's ports and their behaviour in every cycle,
+``fab_clk`` at 100 MHz, scan shift at 25 MHz and every port budget in ns.
+Setup uncertainty is 3% of the period (0.2307 ns) and hold uncertainty 50 ps,
+with 5% OCV as before. ``edec``, ``edec_rev2`` and ``edec_compact`` stay as
+released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``edec_fast``
+   * - sign-off configuration
+     - ``signoff/edec_fast.toml``, which includes the locked
+       ``signoff/edec_fast.limits.toml``
+   * - RTL
+     - release 1.3's RTL with the patches of ``eco/speed_grade``, which make
+       applies to a copy in ``build/fast/src``
+   * - constraints
+     - ``constraints/edec_fast_func.sdc`` (functional mode at 7.692 ns) and
+       the shift mode of the other configurations
+   * - flow
+     - the configuration ``fast`` (``flow/fast.tcl``, ``flow/fast.mk``), in
+       ``build/fast``
+   * - goals (locked)
+     - at most 500 cycles a macroblock, die at most 3,400,000 µm², workload
+       power at most 43.0 mW, cell area at most 1,141,700 µm²
+
+Timing budget
+-------------
+
+At 7.692 ns every path loses 0.477 ns of period and gains 0.014 ns of
+uncertainty against 8.169 ns, so a path within 0.46 ns of its limit in the
+compact derivative misses. Run budget1 timed compact2's routed layout on
+sign-off's slow extraction at both periods with ``scripts/path_groups.tcl``,
+which gives the worst setup slack of each group of paths. At 8.169 ns it reads
+the +0.350 ns that sign-off read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Group
+     - 8.169 ns
+     - 7.692 ns
+     - Budget at 7.692 ns and the change it needs
+   * - SRAM reads into their capture registers
+     - +0.350
+     - −0.112
+     - 28 endpoints miss, all reads of ``u_stage_hi``. The SRAM clocks are
+       advanced by 0.5 ns, which leaves about +0.39 ns.
+   * - SRAM inputs
+     - +4.253
+     - +3.791
+     - gives the 0.5 ns to the reads, about +3.3 ns left
+   * - bool loop, first cycle (into ``split``)
+     - +0.389
+     - −0.074
+     - from ``node`` through the 11-way probability select and the multiply.
+       The select moves into the second cycle, so the multiply reads a
+       three-way select of registers.
+   * - bool loop, second cycle (out of ``split``)
+     - +1.124
+     - +0.662
+     - takes the children's select beside the compare. Both outcomes of the
+       compare are computed with their own normalizing shifts, so the
+       decoded bit only selects.
+   * - probability word at a token's start
+     - +0.791
+     - +0.328
+     - out of the capture registers of ``u_prob_lo`` and ``u_prob_hi``. The
+       three-way select keeps this path shorter than the 11-way one.
+   * - handoff ring's unit
+     - +0.559
+     - +0.097
+     - reads of ``u_handoff``, which gain the SRAM clock advance
+   * - crossings and FIFO words
+     - +3.830
+     - +3.830
+     - set by ``fab_clk`` and by the bound of each crossing
+   * - north ports
+     - +1.632
+     - +1.632
+     - on ``fab_clk``, unchanged
+   * - south ports
+     - +1.490
+     - +1.027
+     - no change
+   * - east ports
+     - +1.235
+     - +0.773
+     - no change
+   * - west ports
+     - +1.468
+     - +1.243
+     - no change (50% of the period)
+
+At the fast corner the same layout holds +1.701 ns of hold on the SRAM reads
+into their capture registers, and +0.108 ns on the SRAM inputs with their
+delay cells. An early SRAM clock of *a* gives the reads and the input hold *a*
+and takes it from the input setup and the capture hold. With 0.5 ns the
+capture registers keep about 1.2 ns of hold at the fast corner and the inputs
+about 3.3 ns of setup, and the inputs need 0.5 ns less of delay cells.
+
+RTL changes
+-----------
+
+The patches keep the loop at exactly two cycles a bool and at most two idle
+cycles between tokens, so every port behaves as in release 1.3 in every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Patch
+     - Change
+   * - ``bool_select``
+     - The second cycle selects the probabilities of both possible next bools
+       beside the compare (the children of the node, the next extra bit's
+       probability, or 128 before the sign), and the decoded bit loads one
+       into ``prob_next``. The multiply reads ``prob_next``, or byte 0 or 1 of
+       the captured word at a token's first bool (``first_bool``, chosen by
+       the start node), so that bool still follows the capture register.
+   * - ``bool_outcomes``
+     - The range and value for a 0 and for a 1 each get their own
+       leading-zero count and normalized window beside the compare, and the
+       compare's result selects range, value and shift.
+   * - ``engine_config``
+     - Each engine keeps its own 66-bit copy of the configuration fields that
+       it reads (``width_mb``, ``height_mb``, ``log2_parts`` and the sizes of
+       its two partitions), loaded with frame control's register and on the
+       engine's own tap, so that no short path from another tap reaches the
+       loop.
+   * - ``idle_check``
+     - An assertion holds the idle cycles between tokens at two or fewer.
+   * - ``engine_config_gate``
+     - Each engine's copy takes its clock from a gate on its load. The 264
+       ungated bits of the four copies drew 1.45 mW of the workload's
+       43.28 mW in run fast3, over the goal of 43.0 mW. The pending
+       configuration changes only on a configuration beat, and none is taken
+       while one is pending, so the value is stable at the gated edge.
+
+Constraints
+-----------
+
+The functional mode is the other configurations' with ``clk`` at 7.692 ns.
+Every crossing stays bounded by one period of the clock that launches it:
+7.692 ns for the Gray read pointer, the freed-beat counts and the ``clk``
+reset level, and 10 ns for the write pointer, the error toggle and the
+fabric reset level (Kettledrum-EDEC design review, row 49). A Gray code is
+safe only while its bits arrive within one launch period, so a bound in the
+other clock's period would let two changes meet at the first stage.
+
+Flow
+----
+
+The speed grade is the configuration ``fast`` of the released stages, on the
+compact derivative's floorplan, grid and spare grid. Its settings change these
+steps.
+
+- The flow times the slow corner with sign-off's maximum RC and the fast
+  corner with its minimum RC: the platform's wire capacitance times 1.12 and
+  0.88, and the via resistances of the kit's technology LEF, 20 Ω a cut, ten
+  times the platform's. The final layout's extraction is written once for
+  each corner with its capacitance unit scaled, as sign-off scales it. No
+  setup slack is held in hand in place of that.
+- The 13 SRAMs' clock pins hang on a branch of their own, ``clk_sram_N``,
+  which leaves the trunk two stages before tap *N*, ahead of the tap's own
+  tree, and is padded to the registers' target less 0.5 ns. The advance is
+  scheduled skew, not an error of the tree.
+- The branches below the taps are padded to the latest tap as before. A gate
+  whose bank ends more than 0.15 ns after that target as the trees are built
+  moves one trunk stage earlier, and is padded back.
+- The tree is built to 0.20 ns of slew at the slow corner. The compact
+  derivative's first layout read 161 ps at the typical corner under 0.22 ns
+  on nominal wires, about 0.73 of the target, so 0.20 ns gives about 146 ps
+  against sign-off's 150 ps. Built on the maximum RC, the tree read
+  126 ps (run fast6).
+- A stage after detailed routing extracts the routed wires, scales them per
+  corner as above, repairs setup by sizing and buffering and then hold to
+  0.02 ns, and routes the changed nets again. The read requests from the
+  engines' windows to the staging arbiter run up to 2 mm across the band, and
+  in run fast6 one of them read +0.03 ns on the global routes and −0.40 ns
+  once routed in detail; after the stage it read +0.05 ns.
+- During global placement each engine's logic is fenced over its own pair,
+  from the middle of the outlet on one side to the middle of the other, and up
+  from the pair by the height that the engine's cells fill at the placement
+  density with 15% to spare (about 190 µm of the band's 365 µm). Synthesis
+  names only the registers by their unit, so a cell joins an engine when
+  every labelled cell that shares a net of at most 16 pins with it belongs to
+  that engine. The rest of the band stays open for the other units, since a
+  fence keeps every other cell out. Every register of an engine, and each
+  gate that its RTL instantiates, hangs on the tap nearest the pair's centre
+  (engines 0 to 3 on taps 0, 2, 4 and 5), so that each engine's loop is on
+  one tap. The gates that synthesis adds keep the tap of their position:
+  given their engine's tap too, they spread the registers' clock further (run
+  fast4).
+
+Measured
+--------
+
+Run fast6 signed the speed grade off at 7.692 ns with +0.112 ns of setup at the slow corner and
++0.082 ns of hold at the fast one. The tightest paths are the engines' read requests into the
+staging arbiter, up to 2 mm long. On sign-off's extraction the bool loop keeps +1.156 ns in its
+first cycle and +1.191 ns in its second, the SRAM reads +0.343 ns, the handoff ring +0.519 ns and
+the east input +0.796 ns. The SRAMs' clocks arrive 0.42 ns ahead of the registers' mean at the
+slow corner and 0.17 ns at the fast one, the registers' own spread is 0.208 ns, and the SRAM
+inputs need a third less area of hold delay cells than in the compact derivative. The workload
+draws 40.93 mW (run fast6).
+
 Sources of the numbers
 ======================
 

@@ -66,3 +66,11 @@ compact2,2026-12-25,a5063b8,whole sign-off (edec_compact),0.350,0.000,0.108,0,0,
 release14,2026-12-25,15c1c29,release sign-off (edec_compact),0.350,0.000,0.108,,0,1108393,signoff run --release on compact2's layout: SIGNOFF PASS (30 checks) with every recorded figure within 2%
 views14,2026-12-25,922993f,hand-off views (edec_compact),,,,,,,make views-compact on compact2's layout: every view check passes; LEF 3674.16 x 918.54 um with 248 pins; Liberty at slow typical and fast
 final14,2026-12-25,f407491,make signoff end to end (both revisions and the derivative),0.350,0.000,0.064,,0,1108393,release 1.4's checkout on a clean clone: every final DEF byte-identical to eco13's and compact2's; edec and edec_rev2 SIGNOFF PASS (31 checks each) and edec_compact SIGNOFF PASS (30 checks) with the record check; own checks and the four mask comparisons pass; exit 0 after 130 minutes
+budget1,2026-12-25,8cf75d8,timing of compact2's layout at 7.692 ns,-0.112,,0.108,,,1108393,scripts/path_groups.tcl on compact2's routed layout with sign-off's slow extraction: SRAM reads -0.112 ns (28 endpoints); loop first cycle -0.074 ns through the 11-way select; second cycle +0.662 ns; every other group +0.77 ns or more
+fast0,2026-12-25,86d0fbc,global route (speed grade flow on release 1.3's netlist),0.016,,0.150,0,,1120860,three trials: fences of the whole band (wire 5.11 m against 2.74 m; registers 306 um from spares); sized fences with late gates moved in three rounds (880 pads; 1139028 um2); one round and slew 0.20 ns (581 pads)
+fast1,2026-12-25,86d0fbc,GDS and sign-off timing (edec_fast),0.039,0.000,0.101,0,,,patched RTL; loop cycles +0.746 and +1.038 ns at global routing; sign-off electrical fails: clk_late2_3 drives 64 gates (limit 8)
+fast2,2026-12-25,08c74a8,whole sign-off stopped (edec_fast),,,,0,,1123871,late gates' buffers split at the fanout limit; sign-off electrical fails: trunk net clk_arm_w_4 drives 12 loads; other checks up to routing pass
+fast3,2026-12-25,0492e17,whole sign-off stopped at DRC (edec_fast),0.329,0.000,0.103,0,,1125627,a lead climbs the trunk past a full net: timing and electrical pass; workload 43.28 mW over the goal of 43.0 mW (engine configuration copies 1.45 mW ungated)
+fast4,2026-12-25,0492e17,GDS (edec_fast),0.042,,0.044,0,,1136852,flow's own timing: engine gates on the engine's tap; register skew 0.727 ns against fast3's 0.604 ns and 893 pads; not kept
+fast5,2026-12-25,0492e17,GDS (edec_fast),-0.280,,0.101,0,,1135742,flow's own timing: clock slew target 0.22 ns; a read request into the staging arbiter at -0.280 ns and 911 pads; not kept
+fast6,2026-12-25,eaf0e1d,whole sign-off (edec_fast),0.112,0.000,0.082,0,0,1133269,speed grade with the configuration copies gated and setup repaired on the routed extraction: SIGNOFF PASS with 29 checks and every goal (40.93 mW; cell area 1133269 um2; die 3374863 um2; 337 cycles a macroblock); recorded; own checks and views pass

@@ -27,6 +27,20 @@ edec_compact,setup_slack_ns,0.350245
 edec_compact,synth_cells,40557
 edec_compact,timed_endpoints,48212
 edec_compact,wire_length_um,3.74548e+06
+edec_fast,bench_cycles_per_mb,337
+edec_fast,cell_area_um2,1.13327e+06
+edec_fast,core_area_um2,3.27326e+06
+edec_fast,die_area_um2,3.37486e+06
+edec_fast,excepted_endpoints,628
+edec_fast,exceptions,20
+edec_fast,hold_slack_ns,0.082323
+edec_fast,max_delays_ns,57.692
+edec_fast,period_ns,7.692
+edec_fast,power_mw,40.9269
+edec_fast,setup_slack_ns,0.11191
+edec_fast,synth_cells,40575
+edec_fast,timed_endpoints,48820
+edec_fast,wire_length_um,4.39245e+06
 edec_rev2,bench_cycles_per_mb,337
 edec_rev2,cell_area_um2,1.11034e+06
 edec_rev2,core_area_um2,4.1447e+06

@@ -5,7 +5,8 @@ partitions and configuration packets from the stream DMA on a 64-bit AXI4-Stream
 headers and the DCT tokens of four interleaved macroblock rows at once, and sends header records east and coefficient
 records south. It is one flat level, `edec`, in IHP SG13G2 at 122.4 MHz with 13 of the kit's SRAMs, delivered in two
 revisions of one netlist: `edec`, and `edec_rev2`, whose east 5% of the length goes to the east neighbour. Release 1.4
-adds `edec_compact`, release 1.3's design laid out anew in a die about a quarter smaller for the SoC's next die.
+adds `edec_compact`, release 1.3's design laid out anew in a die about a quarter smaller for the SoC's next die, and
+release 1.5 adds `edec_fast`, its speed grade at 130.0 MHz in the same slot and pins.
 
 ![Routed layout of the first revision, spare clusters circled](doc/layout.png)
 
@@ -19,54 +20,69 @@ between them. The white circles mark the clusters of spare cells. The second rev
 
 ## Status
 
-Release 1.4 adds the compact derivative `edec_compact`: release 1.3's RTL, synthesized on its own, laid out anew on
-every layer in a 4:1 die of 3,674.16 x 918.54 um (3,374,863 um2, against 4,480,842 um2), with every port, clock, mode,
-port budget, SRAM and test of release 1.3. It is **signed off**, and `edec` and `edec_rev2` stay at release 1.3:
+Release 1.5 adds the speed grade `edec_fast`: the compact derivative's slot (die 3,674.16 x 918.54 um, every pin at its
+`edec_compact` position, the same macro rows and 13 SRAMs) with `clk` at 130.0 MHz (7.692 ns), release 1.3's ports and
+behaviour at every port cycle for cycle, `fab_clk` at 100 MHz, scan shift at 25 MHz and every port budget in ns. It is
+**signed off**, and `edec`, `edec_rev2` and `edec_compact` stay as released:
 
-- Run `compact2` (`make signoff-edec_compact SIGNOFF_FLAGS=--record` from commit a5063b8) ended in `SIGNOFF PASS` with
-  every goal of its locked limits, in both modes, with the equivalence and RTL checks against release 1.3's RTL
-  (`runs/compact2.rst`). `signoff run --release` then passed on it (run `release14`), and `make signoff` on a clean
-  clone of the release's checkout, f407491, signed off all three configurations and exited 0 (run `final14`). Its own checks passed: outline
-  4:1 and utilization, port-register spread and clock latency and skew at slow and fast, scan shift through the eight
-  chains, the four-state reset check on its netlist, the power breakdown, the spare report, the handoff report and the
-  cell area by kind.
-- The floorplan is the plan's (Kettledrum-EDEC specification, Compact derivative): 237 rows, `u_handoff` moved to the
-  north row between `u_stage_hi` and `u_flag_queue`, the first revision's channels and outlets, a placement density of
-  0.72 derived from the free rows, and every register within 138.4 um of one of 105 spare clusters. The global route
-  had no overflow and 0.47% of its routing cells above 90% of their capacity (release 1.3's first revision: 0.59%).
-- The first attempt (run `compact1`) missed setup by 7 ps on an engine's bool loop, put `fab_clk`'s port registers
-  0.94 ns apart, because the synthesis of the changed RTL alone gated the stream input's spare beat, and left registers
-  up to 187 um from a spare cluster. The second attempt has a synthesis of its own with release 1.3's clock gating,
-  repairs setup with 0.3 ns in hand, and a spare grid with points in the north row's gaps.
-- A clean clone of a5063b8 built `edec` and `edec_rev2` to final DEFs byte-identical to release 1.3's (run `eco13`),
-  and the derivative byte-identical to compact2's.
+- Run `fast6` (`make signoff-edec_fast SIGNOFF_FLAGS=--record` from commit eaf0e1d) ended in `SIGNOFF PASS` with every
+  goal of its locked limits, in both modes, with the equivalence and RTL checks against the patched RTL
+  (`runs/fast6.rst`). `signoff run --release` then passed on it (run `release15`). Its own checks passed: outline and
+  utilization, port-register spread, clock latency and skew at slow and fast with the SRAMs' scheduled advance reported
+  apart, scan shift through the eight chains, the four-state reset check on its netlist, the power breakdown, the spare
+  report, the handoff report, the cell area by kind, the slack by path group, the flow against sign-off on the worst
+  20 endpoints, the port trace against release 1.3 over every bench run, and 0 moved pins against `edec_compact`.
+- The RTL is release 1.3's with five patches (`eco/speed_grade/README.rst`): the bool loop's probability select moved
+  into its second cycle with a three-way select into the multiply, both outcomes of the compare normalized beside it,
+  each engine's own copy of the frame configuration on a clock gate of its own, and an assertion of at most two idle
+  cycles between tokens. The locked bench passes every run unchanged with 337 cycles a macroblock, and the port trace
+  of every run equals release 1.3's record for record (`make port-trace-fast`).
+- The flow (Kettledrum-EDEC specification, Speed grade) times both corners on sign-off's RC scaling with no setup held
+  in hand, clocks the 13 SRAMs 0.42 ns ahead of the registers on branches of their own, fences each engine over its
+  pair during global placement, hangs each engine on one tap, and repairs the routed layout once more on its own
+  extraction. Five layouts before it were judged and dropped (`runs/fast0.rst`, `runs/fast1.rst`).
+- A clean clone of eaf0e1d built `edec`, `edec_rev2` and `edec_compact` to final DEFs byte-identical to run eco13's and
+  compact2's.
 
 Open, and not part of the sign-off verdict:
 
-- One spare logic cell of each revision is in use, none of the derivative's. No spare register has been used or clocked
-  yet; the specification (Spare cells) says what that takes. The ECO stage's antenna stop has never been reached, since
-  no changed net broke the rule.
-- The flow times its layouts with the kit's nominal extraction at both corners, where sign-off's slow corner takes the
-  maximum RC. The derivative's first layout read 0.26 ns apart on one path, so its repairs keep 0.3 ns of setup in hand;
-  the released revisions keep their settings. The derivative's clock skew is 0.39 ns against 0.29 ns in release 1.3,
-  set by two engine slot gates; the port-register window passes at 0.25 ns against 0.3 ns.
-- The derivative's congestion figures come from the global router's map, summarized by `scripts/congestion_summary.py`
-  outside the macros; they are not a sign-off check.
-- The mutants over all modules fell from 27 of 30 to 26 of 30 in release 1.3 (see Release 1.3). The bench has no fabric reset with
-  `test_mode` at 1, and it reads the first and last cycles in which the `clk` side sees a fabric reset only through
-  their bounds at the ports.
+- One spare logic cell of each revision is in use, none of the derivatives'. No spare register has been used or
+  clocked yet; the specification (Spare cells) says what that takes. The ECO stage's antenna stop has never been
+  reached, since no changed net broke the rule.
+- The released configurations' flow times with the kit's nominal extraction at both corners, and the compact
+  derivative keeps 0.3 ns of setup in hand for it. The speed grade's flow times on sign-off's scaling; on sign-off's
+  worst 20 endpoints it reads 0.076 ns less slack than sign-off on average (0.29 ns less at most, on the read requests
+  into the staging arbiter, and within 3 ps on the SRAM reads).
+- The speed grade's critical paths are the engines' read requests into the staging arbiter, up to 2 mm long (+0.112 ns
+  at sign-off). They route slower in detail than on the global routes, which the repair stage on the routed layout
+  mends; a layout of the same settings without it missed by 0.40 ns (run fast6 before the stage, run fast5).
+- Giving each engine's clock gates the engine's tap as well, by the registers they clock, spread the registers' clock
+  by 0.73 ns instead of 0.60 ns in that trial (run fast4), and was dropped: a gate hangs on the tap of its position.
+- The congestion figures come from the global router's map, summarized by `scripts/congestion_summary.py` outside the
+  macros; they are not a sign-off check. The speed grade has 0.73% of its routing cells above 90% (compact2: 0.47%).
+- The locked bench does not catch a third idle cycle between tokens: the assertion in the RTL and the port trace do
+  (`make speed-grade-idle-demo`, `make port-trace-demo`). Sign-off's RTL check rests 30 of 32,923 compare points (the
+  engines' `u_bool.split`) on random simulation; equivalence proves them.
+- The speed grade's mutants are 27 of 30 over all modules and 18 of 20 in control logic, above the bars, on the
+  locked bench, which this release may not change. The three survivors over all modules are release 1.3's (the
+  merge's take during an abort, the ring-full compare and the freed-count synchronizer's reset, see below). The two
+  in control logic come from the draw of the patched text: the key-frame bit of `frame_cfg` inverted on its hold
+  path (`cfg_key_frame` of the header decoder), and `start` stuck at 1 in engine 2's `done` logic. Neither has a
+  test or a proof yet. Release 1.3's and the compact derivative's draws stand as before. The bench has no fabric reset with `test_mode` at
+  1, and it reads the first and last cycles in which the `clk` side sees a fabric reset only through their bounds at
+  the ports.
 - The cell area is within 974 um2 (first revision) and 337 um2 (second) of its goal, release 1.0's area, with the
-  spares counted. The derivative's is 24,507 um2 under its own goal.
+  spares counted. The compact derivative's is 24,507 um2 under its own goal, the speed grade's 8,431 um2.
 - Some register banks that the census shows would pay keep their multiplexers: every `fab_clk` register, the stream
   input's FIFO words and configuration, the frame configuration and the staging pointers, about 5 mW in all
   (`runs/gating1.rst`).
-- Mutant survivors (`tb/README.rst`, `runs/mutants3.rst`, `runs/eco13.rst`), the same for the derivative, whose
-  sign-off runs the same bench and RTL. Both draws pass their bars on the release's bench (default 26 of 30 and 19 of 20; no survivor in frame control). Of the survivors, one is killed only
-  by the bench in four states (an index that the sign-off's simulator wraps), five are proved by formal checks to
-  change no output (the ring-full compare among them, under the ring controller's own assumption that no empty ring
-  is freed, run ring1, and the freed-count synchronizer without reset, under the rule that both clocks run during a
-  reset), the merge's take during an abort changes only `m_axis_tdata` while `m_axis_tvalid` is low, which the
-  interface leaves undefined, and three change only timing.
+- Mutant survivors of the released configurations (`tb/README.rst`, `runs/mutants3.rst`, `runs/eco13.rst`): both
+  draws pass their bars on the release's bench (26 of 30 and 19 of 20; no survivor in frame control). Of the
+  survivors, one is killed only by the bench in four states (an index that the sign-off's simulator wraps), five are
+  proved by formal checks to change no output (the ring-full compare among them, under the ring controller's own
+  assumption that no empty ring is freed, run ring1, and the freed-count synchronizer without reset, under the rule
+  that both clocks run during a reset), the merge's take during an abort changes only `m_axis_tdata` while
+  `m_axis_tvalid` is low, which the interface leaves undefined, and three change only timing.
 - The three RC corners are the kit's one nominal extraction scaled by 1.12 and 0.88, the SRAMs are black boxes in
   LVS, and the power figures leave glitch power out; all three are sign-off's own notes.
 - The scan shift simulation holds both resets inactive, so reset edges during shift are not simulated.
@@ -77,26 +93,45 @@ which the sign-off, CI, the four-state bench and the compact derivative's synthe
 gave a die of 4,233.60 x 1,058.40 um (4.481 mm2), which the specification's limits hold as a goal and the floorplan
 takes as fixed.
 
-| target | specification | `edec_compact` 1.4 (compact2, a5063b8) | `edec` 1.3 (eco13, d3e0923) | `edec_rev2` 1.3 (eco13, d3e0923) | `edec` 1.2 (eco12, 55c2c28) | `edec_rev2` 1.2 (eco12, 55c2c28) | `edec` 1.1 (full10, 94afea8) | `edec_rev2` 1.1 (full10, 94afea8) | `edec` 1.0 (full5, ee64c3e) | `edec_rev2` 1.0 (full5, ee64c3e) |
-|---|---|---|---|---|---|---|---|---|---|---|
-| throughput, 1080p30 | at most 500 cycles a macroblock | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 |
-| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0 | +0.350 ns | +0.381 ns | +0.378 ns | +0.381 ns | +0.378 ns | +0.489 ns | +0.478 ns | +0.333 ns | +0.375 ns |
-| hold, all corners | >= 0 | +0.108 ns | +0.064 ns | +0.109 ns | +0.064 ns | +0.109 ns | +0.089 ns | +0.094 ns | +0.083 ns | +0.099 ns |
-| fabric clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met | met |
-| scan shift | 25 MHz, eight chains | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | same | same | same | same |
-| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met | met | met | met |
-| port registers | within 300 ps of the clock's mean (500 ps beside an SRAM) | 249 ps | 198 ps | 206 ps | 198 ps | 206 ps | 239 ps (336 ps in shift) | 216 ps (319 ps in shift) | 175 ps | 204 ps |
-| clock | | latency 2.62 ns, skew 0.39 ns, slew 130 ps | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | 3.14 ns, 0.68 ns, 131 ps | 3.14 ns, 0.65 ns, 133 ps | 2.92 ns, 0.44 ns, 101 ps | 2.92 ns, 0.45 ns, 129 ps |
-| power, workload | 1.1 to 1.3: at most 44.7 mW; 1.4: at most 41.4 mW | 38.6 mW | 40.6 mW | 40.6 mW | 40.6 mW | 40.6 mW | 37.5 mW | 37.5 mW | 63.8 mW | 63.8 mW |
-| cell area, spares counted | 1.1 to 1.3: at most release 1.0's; 1.4: at most 1,132,900 um2 | 1,108,393 um2 | 1,109,700 um2 | 1,110,337 um2 | 1,109,700 um2 | 1,110,337 um2 | 1,069,797 um2 | 1,072,855 um2 | 1,110,674 um2 | 1,114,281 um2 |
-| size | about 32,000 cells (the limits plan 64,000) | 40,557 cells after its own synthesis of the RTL with both changes | 40,547 cells after synthesis of the RTL with both changes | same netlist | 40,888 cells after synthesis of the frozen RTL (40,546 of the changed RTL) | same netlist | 40,354 | same netlist | 50,880 | same netlist |
-| spare cells | 1.2 and 1.3: about 2%, every register within about 150 um | 105 clusters, 1,680 cells, 138 um; none in use | 99 clusters, 1,584 cells, 146 um; 1 cell in use | 94 clusters, 1,504 cells, 146 um; 1 cell in use | 99 clusters, 1,584 cells, 146 um | 94 clusters, 1,504 cells, 146 um | none | none | none | none |
-| metal-only change | 1.2 and 1.3: no cell added, removed, moved or resized | new layout on every layer | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | | | | |
-| outline | 4:1, die at most 4,481,000 um2; 1.4: at most 3,400,000 um2 | 3,674.16 x 918.54 um (3,374,863 um2) | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | same | same | same | same |
-| late change | east 5% cut, N/S/W pins and SRAMs kept | no second revision |  | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved |
-| static IR drop | under 3% per rail | 0.09% | 0.07% | 0.08% | 0.07% | 0.08% | 0.08% | 0.08% | 0.06% | 0.08% |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | same | same | same | same |
-| DRC and LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+| target | specification | `edec_fast` 1.5 (fast6, eaf0e1d) | `edec_compact` 1.4 (compact2, a5063b8) | `edec` 1.3 (eco13, d3e0923) | `edec_rev2` 1.3 (eco13, d3e0923) | `edec` 1.2 (eco12, 55c2c28) | `edec_rev2` 1.2 (eco12, 55c2c28) | `edec` 1.1 (full10, 94afea8) | `edec_rev2` 1.1 (full10, 94afea8) | `edec` 1.0 (full5, ee64c3e) | `edec_rev2` 1.0 (full5, ee64c3e) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| throughput, 1080p30 | at most 500 cycles a macroblock | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 |
+| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0; 1.5: 130.0 MHz | +0.112 ns at 130.0 MHz | +0.350 ns | +0.381 ns | +0.378 ns | +0.381 ns | +0.378 ns | +0.489 ns | +0.478 ns | +0.333 ns | +0.375 ns |
+| hold, all corners | >= 0 | +0.082 ns | +0.108 ns | +0.064 ns | +0.109 ns | +0.064 ns | +0.109 ns | +0.089 ns | +0.094 ns | +0.083 ns | +0.099 ns |
+| fabric clock | 100 MHz, asynchronous | met; crossings checked, each bounded by its launching clock's period | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met | met |
+| scan shift | 25 MHz, eight chains | timed; 19,878 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | same | same | same | same |
+| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met | met | met | met |
+| port registers | within 300 ps of the clock's mean (500 ps beside an SRAM) | 109 ps | 249 ps | 198 ps | 206 ps | 198 ps | 206 ps | 239 ps (336 ps in shift) | 216 ps (319 ps in shift) | 175 ps | 204 ps |
+| clock | | latency 2.78 ns, skew 0.21 ns (SRAMs 0.42 ns early), slew 126 ps | latency 2.62 ns, skew 0.39 ns, slew 130 ps | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | 3.14 ns, 0.68 ns, 131 ps | 3.14 ns, 0.65 ns, 133 ps | 2.92 ns, 0.44 ns, 101 ps | 2.92 ns, 0.45 ns, 129 ps |
+| power, workload | 1.1 to 1.3: at most 44.7 mW; 1.4: at most 41.4 mW; 1.5: at most 43.0 mW | 40.9 mW | 38.6 mW | 40.6 mW | 40.6 mW | 40.6 mW | 40.6 mW | 37.5 mW | 37.5 mW | 63.8 mW | 63.8 mW |
+| cell area, spares counted | 1.1 to 1.3: at most release 1.0's; 1.4: at most 1,132,900 um2; 1.5: at most 1,141,700 um2 | 1,133,269 um2 | 1,108,393 um2 | 1,109,700 um2 | 1,110,337 um2 | 1,109,700 um2 | 1,110,337 um2 | 1,069,797 um2 | 1,072,855 um2 | 1,110,674 um2 | 1,114,281 um2 |
+| size | about 32,000 cells (the limits plan 64,000) | 40,575 cells after its own synthesis of the patched RTL at 7.692 ns | 40,557 cells after its own synthesis of the RTL with both changes | 40,547 cells after synthesis of the RTL with both changes | same netlist | 40,888 cells after synthesis of the frozen RTL (40,546 of the changed RTL) | same netlist | 40,354 | same netlist | 50,880 | same netlist |
+| spare cells | 1.2 and 1.3: about 2%, every register within about 150 um | 105 clusters, 1,680 cells, 142 um; none in use | 105 clusters, 1,680 cells, 138 um; none in use | 99 clusters, 1,584 cells, 146 um; 1 cell in use | 94 clusters, 1,504 cells, 146 um; 1 cell in use | 99 clusters, 1,584 cells, 146 um | 94 clusters, 1,504 cells, 146 um | none | none | none | none |
+| metal-only change | 1.2 and 1.3: no cell added, removed, moved or resized | new layout on every layer | new layout on every layer | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | | | | |
+| outline | 4:1, die at most 4,481,000 um2; 1.4: at most 3,400,000 um2 | 3,674.16 x 918.54 um (3,374,863 um2); 0 pins and 0 SRAMs moved against `edec_compact` | 3,674.16 x 918.54 um (3,374,863 um2) | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | same | same | same | same |
+| late change | east 5% cut, N/S/W pins and SRAMs kept | no second revision | no second revision |  | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved |
+| static IR drop | under 3% per rail | 0.12% | 0.09% | 0.07% | 0.08% | 0.07% | 0.08% | 0.08% | 0.08% | 0.06% | 0.08% |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | same | same | same | same |
+| DRC and LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+
+## Release 1.5
+
+![Routed layout of the speed grade, at the scale of the first revision, spare clusters circled](doc/layout_fast.png)
+
+Release 1.5 adds `edec_fast` at the figures of run `fast6` (commit eaf0e1d), in the table above. The picture shows its
+routed layout on the compact derivative's floorplan: the engines' logic stands over their own pairs, each fenced there
+during global placement, and the header decoder fills the south-east corner under `u_ctx_above`. The global route's
+congestion map is `doc/congestion_fast.png`.
+
+The specification (Speed grade) gives the timing budget of compact2's layout at 7.692 ns by path group (run
+`budget1`), the RTL changes that follow from it and from the power report, the constraints, and the flow's steps with
+their reasons. The design review (rows 47 to 59) lists the plan's findings and those of the speed grade's own runs,
+and the integration guide (Speed grade) says what integration does differently from `edec_compact`: the clock, the
+constraints and the Liberty arcs, with the same footprint and pins. The attempts are recorded in `runs/fast0.rst`
+(the flow's steps on release 1.3's netlist), `runs/fast1.rst` (five layouts that were not kept) and `runs/fast6.rst`
+(the signed-off layout, with its comparison against compact2). `signoff run signoff/edec_fast.toml --release` passed
+on fast6's layout (run `release15`). The views of the speed grade were made from fast6's layout (`make views-fast`,
+`build/views/edec_fast`): every view check passed.
 
 ## Release 1.4
 
@@ -230,6 +265,9 @@ the design off.
 | `make compact`, `compact-place`, `compact-route-global` | the compact derivative from its own synthesis to `build/compact/flow/final.gds`, or to placement or global routing (`flow/README.rst`) |
 | `make compact-congestion`, `compact-layout-picture` | the derivative's global-route congestion map with its worst routing cells, and its layout picture |
 | `make own-checks-compact`, `views-compact` | the derivative's own checks and its pin file, and its hand-off views in `build/views/edec_compact` |
+| `make speed-grade-source`, `fast`, `fast-place`, `fast-route-global` | the speed grade's patched sources (`eco/speed_grade/README.rst`), and its layout from its own synthesis to `build/fast/flow/final.gds`, or to placement or global routing |
+| `make fast-groups`, `fast-groups-final`, `fast-congestion`, `fast-layout-picture` | the speed grade's slack by path group at global routing and on the final layout, its congestion map and its layout picture |
+| `make own-checks-fast`, `views-fast`, `port-trace-fast`, `compare-slack-fast` | the speed grade's own checks, its hand-off views in `build/views/edec_fast`, the port trace against release 1.3 over every bench run, and the flow's slack against sign-off's |
 | `make handoff-report`, `cell-area`, `congestion-global` | the handoff ring's distance to each engine and the slack each way, the cell area by kind, and the congestion summary of a layout |
 | `make spare-report`, `spare-report-rev2` | the spare cells of each routed revision by type and region, and each register's distance to a cluster |
 | `make views-all` | the hand-off views of both revisions in `build/views/edec` and `build/views/edec_rev2`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC by mode and corner, timing reports and the pin file |
@@ -239,7 +277,7 @@ the design off.
 | `make power-breakdown`, `power-breakdown-rev2` | power by unit and class from a whole sign-off's power table |
 | `make census` | the register census of the workload: flops by enable, bank width and enable share (`CENSUS_RECORD=build/synth/registers.tsv` marks the gated bits) |
 | `make exception-endpoints` | the endpoints that each timing exception takes, by mode |
-| `make signoff` | both revisions' bases and both ECOs and the compact derivative to GDS, the whole sign-off of each revision's release 1.3 layout and of the derivative, two at a time, then the own checks on each, the power breakdown, the pin comparisons and the mask comparisons |
+| `make signoff` | both revisions' bases and both ECOs, the compact derivative and the speed grade to GDS, the whole sign-off of each revision's release 1.3 layout and of the two derivatives, two at a time, then the own checks on each, the power breakdown, the pin comparisons and the mask comparisons |
 | `make layout-picture`, `layout-picture-rev2`, `congestion-picture` | the pictures above and `doc/congestion.png` |
 
 Build results go under `build/`, which you can make a link to a larger disk. Two whole sign-offs side by side took up
@@ -254,14 +292,15 @@ to 33 GB of memory here.
 | `model/` | the Python reference model, VP8 tables and stream generator |
 | `tests/cases/` | generated test streams and expected records |
 | `constraints/` | SDC by mode, and the constraints that synthesis alone reads |
-| `flow/` | layout stages in Tcl, with the settings of the compact derivative in `flow/compact.tcl` and its make rules in `flow/compact.mk` |
+| `flow/` | layout stages in Tcl, with the settings of the compact derivative in `flow/compact.tcl` and of the speed grade in `flow/fast.tcl`, and their make rules in `flow/compact.mk` and `flow/fast.mk` |
 | `eco/rev2/` | the second revision's ECO and its make rules |
 | `eco/apply.tcl`, `eco/cones.py` | the ECO stage that applies a patch list to a routed layout, and the cone comparison, shared by the changes after the freeze |
 | `eco/frame_count/` | release 1.2's status count ECO: patches of the RTL and testbench, and the patch lists of both revisions |
 | `eco/error_clear/` | release 1.3's error clear ECO: patches of the RTL and testbench, and the patch lists of both revisions |
-| `pins/` | the pin files of both revisions and of the derivative, generated from their routed layouts |
+| `eco/speed_grade/` | release 1.5's speed grade: patches of release 1.3's RTL that make applies to a copy |
+| `pins/` | the pin files of both revisions and of the two derivatives, generated from their routed layouts |
 | `tools/` | the tool-specific scripts and make include |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both revisions and of the derivative, and the locked limits |
+| `signoff/` | sign-off configurations of both revisions and of the two derivatives, and the locked limits |
 | `doc/` | specification and guides |
 | `runs/` | the table of runs and their records |
