@@ -71,6 +71,7 @@ set patterns {
   handoff {^u_handoff\.}
   synchronizer {^(u_stream_in\.u_fifo\.u_(write|read)_sync|u_stream_in\.u_clk\.u_error_sync|u_stream_in\.u_fab\.u_credit.*\.u_freed_sync|u_fab_rst_to_clk|u_clk_rst_to_fab|u_rst_sync_(clk|fab))\.stage}
   fifo {^u_stream_in\.u_fifo\.storage}
+  frame {^u_frame_ctrl\.}
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -115,7 +116,8 @@ set groups [list \
   handoff_in "into the handoff ring's unit" [list -to [dict get $members handoff]] \
   handoff_out "out of the handoff ring's unit" [list -from [dict get $members handoff]] \
   crossing "crossings into the synchronizers" [list -to [dict get $members synchronizer]] \
-  fifo_word "FIFO words read on clk" [list -from [dict get $members fifo]]]
+  fifo_word "FIFO words read on clk" [list -from [dict get $members fifo]] \
+  frame_control "out of frame control (abort, configuration load)" [list -from [dict get $members frame]]]
 foreach edge [dict keys $edges] {
   lassign [split $edge _] side way
   set option [expr {$way eq "in" ? "-from" : "-to"}]
