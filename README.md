@@ -27,7 +27,9 @@ behaviour at every port cycle for cycle, `fab_clk` at 100 MHz, scan shift at 25 
 
 - Run `fast6` (`make signoff-edec_fast SIGNOFF_FLAGS=--record` from commit eaf0e1d) ended in `SIGNOFF PASS` with every
   goal of its locked limits, in both modes, with the equivalence and RTL checks against the patched RTL
-  (`runs/fast6.rst`). `signoff run --release` then passed on it (run `release15`). Its own checks passed: outline and
+  (`runs/fast6.rst`). `signoff run --release` on the same layout is run `release15`, and `make signoff` on a clean
+  clone of the release's checkout is run `final15`; both are recorded in the section Release 1.5 once they have run.
+  Its own checks passed: outline and
   utilization, port-register spread, clock latency and skew at slow and fast with the SRAMs' scheduled advance reported
   apart, scan shift through the eight chains, the four-state reset check on its netlist, the power breakdown, the spare
   report, the handoff report, the cell area by kind, the slack by path group, the flow against sign-off on the worst
@@ -129,9 +131,11 @@ their reasons. The design review (rows 47 to 59) lists the plan's findings and t
 and the integration guide (Speed grade) says what integration does differently from `edec_compact`: the clock, the
 constraints and the Liberty arcs, with the same footprint and pins. The attempts are recorded in `runs/fast0.rst`
 (the flow's steps on release 1.3's netlist), `runs/fast1.rst` (five layouts that were not kept) and `runs/fast6.rst`
-(the signed-off layout, with its comparison against compact2). `signoff run signoff/edec_fast.toml --release` passed
-on fast6's layout (run `release15`). The views of the speed grade were made from fast6's layout (`make views-fast`,
-`build/views/edec_fast`): every view check passed.
+(the signed-off layout, with its comparison against compact2). The views of the speed grade were made from fast6's
+layout (`make views-fast`, `build/views/edec_fast`): every view check passed, with a LEF of 3,674.16 x 918.54 um and
+248 pins, and Liberty models, SDC by mode and corner and timing reports at 7.692 ns (worst setup +0.112 ns at slow,
+as sign-off read). `signoff run signoff/edec_fast.toml --release` on fast6's layout (run `release15`) and `make
+signoff` on a clean clone of the release's checkout (run `final15`) are recorded here once they have run.
 
 ## Release 1.4
 
