@@ -75,3 +75,4 @@ fast4,2026-12-25,0492e17,GDS (edec_fast),0.042,,0.044,0,,1136852,flow's own timi
 fast5,2026-12-25,0492e17,GDS (edec_fast),-0.280,,0.101,0,,1135742,flow's own timing: clock slew target 0.22 ns; a read request into the staging arbiter at -0.280 ns and 911 pads; not kept
 fast6,2026-12-25,eaf0e1d,whole sign-off (edec_fast),0.112,0.000,0.082,0,0,1133269,speed grade with the configuration copies gated and setup repaired on the routed extraction: SIGNOFF PASS with 29 checks and every goal (40.93 mW; cell area 1133269 um2; die 3374863 um2; 337 cycles a macroblock); recorded; own checks and views pass
 views15,2026-12-25,d0971f4,hand-off views (edec_fast),0.112,,0.082,,,,make views-fast on fast6's layout: every view check passes; LEF 3674.16 x 918.54 um with 248 pins; Liberty at slow typical and fast; SDC by mode and corner at 7.692 ns
+release15,2026-12-25,e2a58e1,release sign-off (edec_fast),0.112,0.000,0.082,,0,1133269,signoff run --release on fast6's layout: SIGNOFF PASS (30 checks) with every recorded figure within 2%
