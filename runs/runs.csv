@@ -76,3 +76,4 @@ fast5,2026-12-25,0492e17,GDS (edec_fast),-0.280,,0.101,0,,1135742,flow's own tim
 fast6,2026-12-25,eaf0e1d,whole sign-off (edec_fast),0.112,0.000,0.082,0,0,1133269,speed grade with the configuration copies gated and setup repaired on the routed extraction: SIGNOFF PASS with 29 checks and every goal (40.93 mW; cell area 1133269 um2; die 3374863 um2; 337 cycles a macroblock); recorded; own checks and views pass
 views15,2026-12-25,d0971f4,hand-off views (edec_fast),0.112,,0.082,,,,make views-fast on fast6's layout: every view check passes; LEF 3674.16 x 918.54 um with 248 pins; Liberty at slow typical and fast; SDC by mode and corner at 7.692 ns
 release15,2026-12-25,e2a58e1,release sign-off (edec_fast),0.112,0.000,0.082,,0,1133269,signoff run --release on fast6's layout: SIGNOFF PASS (30 checks) with every recorded figure within 2%
+final15,2026-12-25,e17088b,make signoff end to end (both revisions and both derivatives),0.112,0.000,0.082,,0,1133269,release 1.5's checkout on a clean clone: every final DEF byte-identical to eco13's compact2's and fast6's; edec and edec_rev2 SIGNOFF PASS (31 checks each) and edec_compact and edec_fast SIGNOFF PASS (30 checks each) with the record check; own checks and the four mask comparisons pass; exit 0 after 144 minutes

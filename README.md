@@ -27,9 +27,9 @@ behaviour at every port cycle for cycle, `fab_clk` at 100 MHz, scan shift at 25 
 
 - Run `fast6` (`make signoff-edec_fast SIGNOFF_FLAGS=--record` from commit eaf0e1d) ended in `SIGNOFF PASS` with every
   goal of its locked limits, in both modes, with the equivalence and RTL checks against the patched RTL
-  (`runs/fast6.rst`). `signoff run --release` on the same layout is run `release15`, and `make signoff` on a clean
-  clone of the release's checkout is run `final15`; both are recorded in the section Release 1.5 once they have run.
-  Its own checks passed: outline and
+  (`runs/fast6.rst`). `signoff run --release` then passed on it (run `release15`), and `make signoff` on a clean
+  clone of the release's checkout, e17088b, signed off all four configurations and exited 0 (run `final15`). Its own
+  checks passed: outline and
   utilization, port-register spread, clock latency and skew at slow and fast with the SRAMs' scheduled advance reported
   apart, scan shift through the eight chains, the four-state reset check on its netlist, the power breakdown, the spare
   report, the handoff report, the cell area by kind, the slack by path group, the flow against sign-off on the worst
@@ -67,10 +67,11 @@ Open, and not part of the sign-off verdict:
   engines' `u_bool.split`) on random simulation; equivalence proves them.
 - The speed grade's mutants are 27 of 30 over all modules and 18 of 20 in control logic, above the bars, on the
   locked bench, which this release may not change. The three survivors over all modules are release 1.3's (the
-  merge's take during an abort, the ring-full compare and the freed-count synchronizer's reset, see below). The two
-  in control logic come from the draw of the patched text: the key-frame bit of `frame_cfg` inverted on its hold
-  path (`cfg_key_frame` of the header decoder), and `start` stuck at 1 in engine 2's `done` logic. Neither has a
-  test or a proof yet. Release 1.3's and the compact derivative's draws stand as before. The bench has no fabric reset with `test_mode` at
+  merge's take during an abort, the ring-full compare and the freed-count synchronizer's reset, see below). Of the two
+  in control logic, `start` stuck at 1 in engine 2's `done` logic is release 1.3's survivor 100, which the proof
+  `engine_done` covers on release 1.3's RTL (not run again on the patched RTL). The other is new in the draw of
+  frame control's patched text: the key-frame bit of `frame_cfg` inverted on its hold path (`cfg_key_frame` of the
+  header decoder), with no test or proof yet. Release 1.3's and the compact derivative's draws stand as before. The bench has no fabric reset with `test_mode` at
   1, and it reads the first and last cycles in which the `clk` side sees a fabric reset only through their bounds at
   the ports.
 - The cell area is within 974 um2 (first revision) and 337 um2 (second) of its goal, release 1.0's area, with the
@@ -134,8 +135,20 @@ constraints and the Liberty arcs, with the same footprint and pins. The attempts
 (the signed-off layout, with its comparison against compact2). The views of the speed grade were made from fast6's
 layout (`make views-fast`, `build/views/edec_fast`): every view check passed, with a LEF of 3,674.16 x 918.54 um and
 248 pins, and Liberty models, SDC by mode and corner and timing reports at 7.692 ns (worst setup +0.112 ns at slow,
-as sign-off read). `signoff run signoff/edec_fast.toml --release` on fast6's layout (run `release15`) and `make
-signoff` on a clean clone of the release's checkout (run `final15`) are recorded here once they have run.
+as sign-off read). `signoff run signoff/edec_fast.toml --release` passed on fast6's layout (run `release15`, 30
+checks, every recorded figure within 2%).
+
+Check out commit e17088b for release 1.5: it holds this section and the release's figures, and the commits after it
+only name it here, record runs `release15` and `final15`, and correct the note on the speed grade's mutant survivors
+above. From eaf0e1d to it the commits change no file that a layout is built from: they make the hand-off views read
+the configuration's own constraints, hold the outline in the pin comparison, add a group to the slack report, and
+add records, pictures and guides.
+
+Run `final15`, `make signoff` on a clean clone of e17088b, exited 0 after 144 minutes. It rebuilt every layout
+byte-identical to eco13's, compact2's and fast6's, so the released stages still build `edec`, `edec_rev2` and
+`edec_compact` exactly as releases 1.3 and 1.4 did, and all four sign-offs passed (31, 31, 30 and 30 checks), their
+record checks included. The own checks, the speed grade's among them, and the four mask comparisons passed
+(`runs/final15.rst`).
 
 ## Release 1.4
 
@@ -254,7 +267,7 @@ the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and table checks, the release's patched sources, sign-off of lock, design, bench, coverage and mutants, the bench in four states, the formal checks of the surviving mutants and the ring-full proof, then the flow through placement with its floorplan check, equivalence and early sign-off, for the first revision and for the compact derivative |
+| `make ci` | the test command: model and table checks, the release's patched sources, sign-off of lock, design, bench, coverage and mutants, the bench in four states, the formal checks of the surviving mutants and the ring-full proof, then the flow through placement with its floorplan check, equivalence and early sign-off, for the first revision, the compact derivative and the speed grade, and the speed grade's sources, bench, coverage and port trace against release 1.3 |
 | `make bench-four-state`, `formal-mutants` | the bench in four states, and the formal checks of surviving mutants (`tb/formal/`) |
 | `make formal-ring`, `formal-ring-all` | the proof that a staging ring is never written while full, for ring 2 or for all nine (`tb/formal/ring_full/`) |
 | `make bench` | the twelve testbench runs under sign-off |
