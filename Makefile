@@ -164,6 +164,9 @@ include eco/speed_grade/source.mk
 include flow/fast.mk
 include scripts/port_trace.mk
 
+# release 1.6: the single-port derivative, release 1.3's RTL with single-port memories
+include eco/single_port/source.mk
+
 # picture of the routed layout, with the spare clusters marked
 layout-picture: $(LAYOUT_DIR)/final.odb flow/layout_picture.tcl scripts/mark_spares.py spare-report
 	FLOW_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl 2>&1 | tee $(LAYOUT_DIR)/reports/layout_picture.log

@@ -14,7 +14,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-MODELS = "tb/models.f"
+MODELS = os.environ.get("BENCH_MODELS", "tb/models.f")
 CASE_FILES = ("stream.memh", "meta.memh", "hdr.memh", "coef.memh")
 DEFAULT_TESTS = ("tokens", "modes")
 SUMMARY = re.compile(r"^SUMMARY (.*)$")

@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = "tb/four_state_tb.sv"
-MODELS = "tb/models.f"
+MODELS = os.environ.get("BENCH_MODELS", "tb/models.f")
 DEFAULT_NETLIST = "build/synth/edec.v"
 SUMMARY = re.compile(r"^FOUR_STATE SUMMARY (.*)$")
 FAULT = re.compile(r"\b(error|fatal|assertion failed|FOUR_STATE FAIL)\b", re.IGNORECASE)

@@ -14,7 +14,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-MODELS = "tb/models.f"
+MODELS = os.environ.get("BENCH_MODELS", "tb/models.f")
 RECORDER = "scripts/port_trace.sv"
 CASE_FILES = ("stream.memh", "meta.memh", "hdr.memh", "coef.memh")
 COLUMNS = ["ps", "clock", "m_axis_tdata", "m_axis_tvalid", "m_axis_tlast", "hdr_data", "hdr_valid",

@@ -16,7 +16,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 NETLIST_SCRIPT = ROOT / "scripts/register_census.tcl"
 COUNTER = ROOT / "scripts/register_census_count.sv"
-MODELS = "tb/models.f"
+MODELS = os.environ.get("BENCH_MODELS", "tb/models.f")
 CASE_FILES = ("stream.memh", "meta.memh", "hdr.memh", "coef.memh")
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 GATE_CELL = "sg13g2_slgcp_1"
