@@ -16,11 +16,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 MODELS = os.environ.get("BENCH_MODELS", "tb/models.f")
 RECORDER = "scripts/port_trace.sv"
+RECORD_RECORDER = "scripts/port_records.sv"
 CASE_FILES = ("stream.memh", "meta.memh", "hdr.memh", "coef.memh")
 COLUMNS = ["ps", "clock", "m_axis_tdata", "m_axis_tvalid", "m_axis_tlast", "hdr_data", "hdr_valid",
            "hdr_last", "s_axis_tready", "dma_req", "status_busy", "status_error", "status_frames",
            "scan_out"]
 CLOCKS = ("clk", "fab_clk")
+RECORD_HEADER = ["#", "ps", "port", "fields"]
+RECORD_FIELDS = {"m_axis": 2, "hdr": 2, "status": 3}
+TRANSFER = re.compile(r"^[01] [0-9a-f]{16}$")
 SIDES = ("reference", "candidate")
 SUMMARY = re.compile(r"^SUMMARY (.*)$")
 CHECK_FAILED = re.compile(r"check failed: (.*)$")
@@ -219,8 +223,134 @@ def compare(paths):
     return None, counts
 
 
+def port_records(path):
+    """Read a record file into the records of each port, in the order in which they left."""
+    ports = {port: [] for port in RECORD_FIELDS}
+    with open(path, errors="replace") as trace:
+        if trace.readline().split() != RECORD_HEADER:
+            raise TraceError(f"{path.name}: first line is not the record recorder's column list")
+        ended = False
+        last_time = 0
+        for number, line in enumerate(trace, start=2):
+            fields = line.split()
+            if ended:
+                raise TraceError(f"{path.name}: line {number} follows the end mark")
+            if fields[:2] == ["#", "end"]:
+                ended = True
+                continue
+            readable = (len(fields) >= 2 and fields[0].isdigit() and fields[1] in RECORD_FIELDS
+                        and len(fields) == 2 + RECORD_FIELDS[fields[1]])
+            if not readable:
+                raise TraceError(f"{path.name}: line {number} cannot be read: {line.strip()[:80]}")
+            text = " ".join(fields[2:])
+            if fields[1] != "status" and not TRANSFER.match(text):
+                raise TraceError(f"{path.name}: line {number} holds an unknown value in an accepted transfer: "
+                                 f"{line.strip()[:80]}")
+            stamp = int(fields[0])
+            if stamp < last_time:
+                raise TraceError(f"{path.name}: line {number} goes back in time")
+            last_time = stamp
+            ports[fields[1]].append((stamp, text))
+        if not ended:
+            raise TraceError(f"{path.name}: no end mark, the run did not close its record file")
+    return ports
+
+
+ABORTED_RECORDS = {"m_axis": "1 c000000000000000", "hdr": "1 f000000000000000"}
+
+
+def split_frames(port, records):
+    """Split a port's records into frames, each with its closing record and its records by row or in order."""
+    frames = []
+    parts = {}
+    for stamp, text in records:
+        last, data = text.split()
+        if port == "m_axis" and int(data, 16) >> 62 >= 2:
+            frames.append((text, parts))
+            parts = {}
+            continue
+        if port == "hdr" and last == "1":
+            frames.append((text, parts))
+            parts = {}
+            continue
+        key = (int(data, 16) >> 55) & 0x7F if port == "m_axis" else 0
+        parts.setdefault(key, []).append((stamp, text))
+    frames.append(("no closing record", parts))
+    return frames
+
+
+def frame_difference(port, reference, candidate):
+    """Return the first difference frame by frame, row by row on m_axis, or None, and the records matched.
+
+    An aborted frame ends wherever the abort meets it, so its records are compared as far as both sides
+    sent them."""
+    sides = {"reference": split_frames(port, reference), "candidate": split_frames(port, candidate)}
+    matched = 0
+    for number, (left, right) in enumerate(zip(sides["reference"], sides["candidate"])):
+        aborted = left[0] == right[0] == ABORTED_RECORDS[port]
+        for key in sorted(set(left[1]) | set(right[1])):
+            mine = left[1].get(key, [])
+            theirs = right[1].get(key, [])
+            where = f"frame {number} row {key}" if port == "m_axis" else f"frame {number}"
+            for index, (first, second) in enumerate(zip(mine, theirs), start=1):
+                if first[1] != second[1]:
+                    return (f"{where} record {index} differs: reference {first[1]} at {first[0] / 1000:.3f} ns, "
+                            f"candidate {second[1]} at {second[0] / 1000:.3f} ns"), matched
+                matched += 1
+            if len(mine) != len(theirs) and not aborted:
+                return f"{where} has {len(mine)} records on the reference, {len(theirs)} on the candidate", matched
+        if left[0] != right[0]:
+            return f"frame {number} closes with {left[0]} on the reference and {right[0]} on the candidate", matched
+        matched += 1
+    if len(sides["reference"]) != len(sides["candidate"]):
+        return (f"{len(sides['reference'])} frames on the reference, {len(sides['candidate'])} on the candidate"), matched
+    return None, matched - 1
+
+
+def compare_records(paths, by_row):
+    """Return None and the record counts by port, or the text of the first difference."""
+    for side in SIDES:
+        if not paths[side].is_file():
+            return f"{side} record file {paths[side]} is missing", None
+        if paths[side].stat().st_size == 0:
+            return f"{side} record file {paths[side]} is empty", None
+    try:
+        sides = {side: port_records(paths[side]) for side in SIDES}
+    except TraceError as problem:
+        return str(problem), None
+    counts = {}
+    for port in RECORD_FIELDS:
+        reference = sides["reference"][port]
+        candidate = sides["candidate"][port]
+
+        # Rows of different engines may interleave in any order, so only each row's order counts there.
+        if by_row and port in ABORTED_RECORDS:
+            difference, matched = frame_difference(port, reference, candidate)
+            if difference:
+                return f"{port} {difference}", counts
+            counts[port] = matched
+            continue
+
+        for index, (left, right) in enumerate(zip(reference, candidate), start=1):
+            if left[1] != right[1]:
+                text = (f"{port} record {index} differs: reference {left[1]} at {left[0] / 1000:.3f} ns, "
+                        f"candidate {right[1]} at {right[0] / 1000:.3f} ns")
+                if port == "m_axis":
+                    rows, _ = frame_difference(port, reference, candidate)
+                    text += f"; by row, {rows}" if rows else "; by row, the frames are equal"
+                return text, counts
+        if len(reference) != len(candidate):
+            longer = "reference" if len(reference) > len(candidate) else "candidate"
+            return (f"unequal {port} record counts: both agree on {min(len(reference), len(candidate))} and "
+                    f"the {longer} has {abs(len(reference) - len(candidate))} more"), counts
+        counts[port] = len(reference)
+    if counts["m_axis"] + counts["hdr"] == 0:
+        return "both record files hold no m_axis or hdr record", counts
+    return None, counts
+
+
 def main():
-    parser = argparse.ArgumentParser(description="compare every output port of two builds, edge by edge")
+    parser = argparse.ArgumentParser(description="compare every output port of two builds, edge by edge or record by record")
     parser.add_argument("--reference", required=True, help="design description of the reference build")
     parser.add_argument("--candidate", required=True, help="design description of the candidate build")
     parser.add_argument("--build", default="build/port_trace", help="folder for lists, logs and traces")
@@ -228,7 +358,16 @@ def main():
                         help="bench entry by its +test= name (repeatable, default every entry)")
     parser.add_argument("--timeout", type=float, default=300.0, help="seconds allowed for each run")
     parser.add_argument("--keep", action="store_true", help="keep the traces of runs that pass")
+    parser.add_argument("--records", action="store_true",
+                        help="compare the records that leave each port, and the status values, in order "
+                             "but not by cycle")
+    parser.add_argument("--by-row", action="store_true",
+                        help="with --records, compare m_axis row by row, since rows may interleave, and an aborted "
+                             "frame's records on m_axis and hdr only as far as both sides sent them")
     arguments = parser.parse_args()
+    if arguments.by_row and not arguments.records:
+        say("--by-row needs --records")
+        return 1
 
     # simulator
     command_text = os.environ.get("PORT_TRACE_SIM", "")
@@ -271,13 +410,17 @@ def main():
         return 1
 
     # file lists: kit models, RTL, recorder, bench
+    recorder = RECORD_RECORDER if arguments.records else RECORDER
+    mode = "records" if arguments.records else "trace"
+    say(f"comparing {'the records of each port' if arguments.records else 'every port at every edge'} "
+        f"with {recorder}")
     build_dir = ROOT / arguments.build
     build_dir.mkdir(parents=True, exist_ok=True)
     lists = {}
     sources = {}
     for side in SIDES:
         sources[side] = (model_lines() + [str(ROOT / name) for name in designs[side]["files"]]
-                         + [str(ROOT / RECORDER)] + [str(ROOT / name) for name in designs[side]["bench"]["files"]])
+                         + [str(ROOT / recorder)] + [str(ROOT / name) for name in designs[side]["bench"]["files"]])
         lists[side] = build_dir / f"{side}.f"
         lists[side].write_text("\n".join(sources[side]) + "\n")
         say(f"{side}: file list {lists[side]}")
@@ -294,13 +437,13 @@ def main():
             continue
 
         # simulate both sides
-        traces = {side: build_dir / f"{test}_{side}.trace" for side in SIDES}
+        traces = {side: build_dir / f"{test}_{side}.{mode}" for side in SIDES}
         logs = {side: build_dir / f"{test}_{side}.log" for side in SIDES}
         argvs = {}
         for side in SIDES:
             traces[side].unlink(missing_ok=True)
-            argvs[side] = (command + [str(lists[side])] + plusargs.split() + [f"+port_trace={traces[side]}"]
-                           + [period])
+            argvs[side] = (command + [str(lists[side])] + plusargs.split()
+                           + [f"+port_{'records' if arguments.records else 'trace'}={traces[side]}"] + [period])
         say(f"{test}: {' '.join(shlex.quote(word) for word in argvs['candidate'])}")
         outcome = run_pair(argvs, logs, arguments.timeout)
         verdicts = {side: judge(*outcome[side]) for side in SIDES}
@@ -309,7 +452,7 @@ def main():
 
         # compare record by record
         say(f"{test}: comparing {traces['reference'].name} with {traces['candidate'].name}")
-        difference, counts = compare(traces)
+        difference, counts = compare_records(traces, arguments.by_row) if arguments.records else compare(traces)
         bench_passed = all(verdicts[side][0] for side in SIDES)
         if difference:
             say(f"{test}: {difference}")
@@ -320,7 +463,8 @@ def main():
             say(f"{test}: {text}")
             results.append((test, False, text, verdicts, 0))
         else:
-            text = f"{sum(counts.values())} records equal ({counts['clk']} clk, {counts['fab_clk']} fab_clk)"
+            text = (f"{sum(counts.values())} records equal "
+                    f"({', '.join(f'{counts[key]} {key}' for key in counts)})")
             say(f"{test}: {text}")
             results.append((test, True, text, verdicts, sum(counts.values())))
             if not arguments.keep:
