@@ -166,6 +166,7 @@ include scripts/port_trace.mk
 
 # release 1.6: the single-port derivative, release 1.3's RTL with single-port memories
 include eco/single_port/source.mk
+include eco/single_port/bench.mk
 
 # picture of the routed layout, with the spare clusters marked
 layout-picture: $(LAYOUT_DIR)/final.odb flow/layout_picture.tcl scripts/mark_spares.py spare-report
@@ -285,6 +286,43 @@ formal-mutants-reset-demo: $(MUTANT_DIR)/freed_sync_reset.sby $(MUTANT_DIR)/free
 	grep 'failed assertion' $(MUTANT_BUILD)/freed_sync_reset_unclocked.log
 	$(MUTANT_DIR)/trace.py $(MUTANT_BUILD)/freed_sync_reset_unclocked/engine_0/trace.vcd $(TRACE_freed_sync_reset)
 	@echo "formal-mutants-reset-demo: the freed count proof failed without the clock in reset, as it must"
+
+# The same checks on the speed grade's patched RTL: survivor 100 with its discharge, the engine's
+# configuration copy behind its clock gate, and the speed grade's own control survivor 107. Each job
+# runs its fast task, which reads the copy in build/fast/src.
+.PHONY: formal-mutants-fast formal-mutants-fast-demo
+MUTANT_FAST_BUILD := $(MUTANT_BUILD)/fast
+MUTANT_FAST_JOBS := engine_done frame_start cfg_key_frame
+MUTANT_FAST_COMMON := $(MUTANT_DIR)/miter.tcl $(MUTANT_DIR)/cells.v $(MUTANT_DIR)/clock_gate.v $(MUTANT_DIR)/trace.py \
+  $(SPEED_SRC)/applied
+TRACE_engine_done_fast := clk rst_n abort start gold.scan_en gold.cfg_load gold.log2_parts gold.state gold.active
+TRACE_cfg_key_frame := gold.clk_rst_n gold.u_frame_ctrl.state gold.frame_start gold.u_hdr_dec.u_frame.cfg_key_frame \
+  gate.u_hdr_dec.u_frame.cfg_key_frame
+
+formal-mutants-fast: $(MUTANT_FAST_JOBS:%=$(MUTANT_FAST_BUILD)/%/status)
+	@grep -H . $^
+	@echo "formal-mutants-fast: every proof on the speed grade's RTL ended as expected"
+
+$(MUTANT_FAST_BUILD)/%/status: $(MUTANT_DIR)/%.sby $(MUTANT_DIR)/%.tcl $(MUTANT_DIR)/%.sv $(MUTANT_FAST_COMMON)
+	@mkdir -p $(MUTANT_FAST_BUILD)
+	cd $(MUTANT_DIR) && sby -f -d $(MUTANT_FAST_BUILD)/$* $*.sby fast | grep -v '] Copy '
+
+# Show the done proof failing without its start assumption on the speed grade's RTL, and the key-frame
+# proof failing once the bit is inverted on its hold path alone.
+formal-mutants-fast-demo: $(MUTANT_FAST_JOBS:%=$(MUTANT_DIR)/%.sby) $(MUTANT_FAST_JOBS:%=$(MUTANT_DIR)/%.tcl) \
+  $(MUTANT_FAST_JOBS:%=$(MUTANT_DIR)/%.sv) $(MUTANT_FAST_COMMON)
+	@mkdir -p $(MUTANT_FAST_BUILD)
+	cd $(MUTANT_DIR) && ! sby -f -d $(MUTANT_FAST_BUILD)/engine_done_unguarded engine_done.sby fast_unguarded \
+	  > $(MUTANT_FAST_BUILD)/engine_done_unguarded.log 2>&1
+	grep '^FAIL' $(MUTANT_FAST_BUILD)/engine_done_unguarded/status
+	grep 'failed assertion' $(MUTANT_FAST_BUILD)/engine_done_unguarded.log
+	$(MUTANT_DIR)/trace.py $(MUTANT_FAST_BUILD)/engine_done_unguarded/engine_0/trace.vcd $(TRACE_engine_done_fast)
+	cd $(MUTANT_DIR) && ! sby -f -d $(MUTANT_FAST_BUILD)/cfg_key_frame_hold cfg_key_frame.sby fast_hold \
+	  > $(MUTANT_FAST_BUILD)/cfg_key_frame_hold.log 2>&1
+	grep '^FAIL' $(MUTANT_FAST_BUILD)/cfg_key_frame_hold/status
+	grep 'failed assertion' $(MUTANT_FAST_BUILD)/cfg_key_frame_hold.log
+	$(MUTANT_DIR)/trace.py $(MUTANT_FAST_BUILD)/cfg_key_frame_hold/engine_0/trace.vcd $(TRACE_cfg_key_frame)
+	@echo "formal-mutants-fast-demo: both proofs failed on the speed grade's RTL, as they must"
 
 # Proof that no staging ring is written while full, for any stream input, reset and clock timing, with
 # a cover that shows the ring filling to its last beat. The proof names one ring (RING, 2 by default).
@@ -644,6 +682,45 @@ handoff-report-demo: $(LAYOUT_DIR)/final.odb scripts/handoff_report.tcl
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/demo/none.spef $(OPENROAD) scripts/handoff_report.tcl > $(HANDOFF_DIR)/demo/demo.log 2>&1
 	grep "FAIL missing .*none.spef" $(HANDOFF_DIR)/demo/demo.log
 	@echo "handoff-report-demo: the report failed without parasitics, as it must"
+
+# Worst setup and hold at the SRAM inputs of a routed layout, beside the worst elsewhere and over
+# every path, at both corners. The rules do not rebuild the layout, they only read it.
+.PHONY: sram-slack sram-slack-fast sram-slack-demo
+SRAM_SLACK_NAME ?= edec
+SRAM_SLACK_LAYOUT ?= $(LAYOUT_DIR)/final.def
+SRAM_SLACK_SDC ?= constraints/edec_func.sdc
+SRAM_SLACK_SPEF_SLOW ?= $(LAYOUT_DIR)/final.spef
+SRAM_SLACK_SPEF_FAST ?= $(LAYOUT_DIR)/final.spef
+SRAM_SLACK_DIR = $(CHECK_DIR)/sram_slack/$(SRAM_SLACK_NAME)
+SRAM_SLACK_RUN = SRAM_LAYOUT=$(SRAM_SLACK_LAYOUT) SRAM_SDC=$(SRAM_SLACK_SDC) $(PLACE_AND_ROUTE) scripts/sram_slack.tcl
+
+sram-slack: scripts/sram_slack.tcl
+	@mkdir -p $(SRAM_SLACK_DIR)
+	SRAM_CORNER=slow SRAM_SPEF=$(SRAM_SLACK_SPEF_SLOW) SRAM_REPORT=$(SRAM_SLACK_DIR)/slow.txt $(SRAM_SLACK_RUN) 2>&1 \
+	  | tee $(SRAM_SLACK_DIR)/slow.log | grep sram_slack
+	SRAM_CORNER=fast SRAM_SPEF=$(SRAM_SLACK_SPEF_FAST) SRAM_REPORT=$(SRAM_SLACK_DIR)/fast.txt $(SRAM_SLACK_RUN) 2>&1 \
+	  | tee $(SRAM_SLACK_DIR)/fast.log | grep sram_slack
+	cat $(SRAM_SLACK_DIR)/slow.txt $(SRAM_SLACK_DIR)/fast.txt
+
+# the speed grade's final layout on its own extraction of each corner
+sram-slack-fast:
+	$(MAKE) sram-slack FLOW_CONFIG=fast SRAM_SLACK_NAME=edec_fast SRAM_SLACK_LAYOUT=$(FAST_DIR)/final.def \
+	  SRAM_SLACK_SDC=constraints/edec_fast_func.sdc SRAM_SLACK_SPEF_SLOW=$(FAST_DIR)/final_slow.spef \
+	  SRAM_SLACK_SPEF_FAST=$(FAST_DIR)/final_fast.spef
+
+# Show the report failing where the parasitics are missing, and where they belong to another layout
+# (the compact derivative's, unless SRAM_SLACK_OTHER_SPEF names another).
+SRAM_SLACK_OTHER_SPEF ?= $(COMPACT_DIR)/final.spef
+
+sram-slack-demo: scripts/sram_slack.tcl
+	@mkdir -p $(SRAM_SLACK_DIR)/demo
+	! SRAM_CORNER=fast SRAM_SPEF=$(SRAM_SLACK_DIR)/demo/none.spef SRAM_REPORT=$(SRAM_SLACK_DIR)/demo/missing.txt \
+	  $(SRAM_SLACK_RUN) > $(SRAM_SLACK_DIR)/demo/missing.log 2>&1
+	grep "sram_slack: FAIL missing .*none.spef" $(SRAM_SLACK_DIR)/demo/missing.txt
+	! SRAM_CORNER=fast SRAM_SPEF=$(SRAM_SLACK_OTHER_SPEF) SRAM_REPORT=$(SRAM_SLACK_DIR)/demo/other.txt \
+	  $(SRAM_SLACK_RUN) > $(SRAM_SLACK_DIR)/demo/other.log 2>&1
+	grep "sram_slack: FAIL .* annotates [0-9]* drivers in part" $(SRAM_SLACK_DIR)/demo/other.txt
+	@echo "sram-slack-demo: the report failed without parasitics and with another layout's, as it must"
 
 outlet-report: $(FLOW_DIR)/6_cts.odb flow/outlet_report.tcl
 	$(PLACE_AND_ROUTE) flow/outlet_report.tcl 2>&1 | tee $(LOG_DIR)/outlet_report.log | grep '^outlets'

@@ -48,8 +48,10 @@ step flow make ci-flow
 # the same for the compact derivative, from release 1.3's RTL
 step compact_flow make compact-ci-flow
 
-# the speed grade: its patched sources, their bench, the port trace against release 1.3 and its flow
+# the speed grade: its patched sources, the mutant proofs on them, their bench, the port trace against
+# release 1.3 and its flow
 step speed_grade_source make speed-grade-source
+step formal_fast make -j2 formal-mutants-fast
 step speed_grade_function signoff run signoff/edec_fast.toml --only design,bench,coverage --out build/signoff/ci_fast
 step port_trace make port-trace-fast
 step fast_flow make fast-ci-flow

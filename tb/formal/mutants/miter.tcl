@@ -2,8 +2,9 @@
 
 # Read the RTL below top as one flat module. Each module in cuts is cut out at its ports: its inputs
 # become outputs of the set, compared like the set's own, and its outputs become inputs, shared by
-# both copies of a miter. The cut modules therefore see equal inputs whenever the proof holds.
-proc read_set {top parameters cuts files} {
+# both copies of a miter. The cut modules therefore see equal inputs whenever the proof holds. Each
+# file in models replaces the black box of a kit cell with a model that the proof then takes in.
+proc read_set {top parameters cuts files {models {}}} {
   set options {}
   foreach parameter $parameters {
     lappend options -G $parameter
@@ -13,6 +14,9 @@ proc read_set {top parameters cuts files} {
   }
 
   yosys read_verilog -lib cells.v
+  foreach model $models {
+    yosys read_verilog $model
+  }
   yosys read_slang --top $top {*}$options --single-unit --ignore-assertions {*}$files
   yosys hierarchy -top $top
   yosys proc
@@ -52,7 +56,14 @@ proc port_bits {module cell port} {
       foreach digit [split $constant ""] {
         lappend chunks "1'$digit"
       }
+    } elseif {[regexp {^\S+ \[\d+\]$} $item]} {
+      lappend chunks $item
     } else {
+      # A wider wire or a part select here would shift every bit index after it.
+      set wire [yosys tee -q -s result.string dump $module/w:$item]
+      if {![regexp -line {^ *wire } $wire] || [regexp -line {^ *wire .*width (\d+)} $wire -> width]} {
+        error "mutant: $cell $port connects $item, which is not one bit"
+      }
       lappend chunks $item
     }
   }
@@ -61,7 +72,8 @@ proc port_bits {module cell port} {
 
 # Rename top to original and apply one mutant to a copy of it named mutant: one bit of one cell
 # port inverted or stuck, as yosys mutate does it. The bit must be driven by the cell that source
-# selects (a constant if source is empty), and afterwards exactly that bit must have changed.
+# selects (a constant if source is empty), and afterwards exactly that bit must have changed. For a
+# bit of a wider wire, source must find exactly one of the cells that drive that wire.
 proc mutate_bit {top cell_selection port bit mode source} {
   yosys rename $top original
   yosys copy original mutant
@@ -73,8 +85,9 @@ proc mutate_bit {top cell_selection port bit mode source} {
       error "mutant: $cell $port\[$bit\] is $signal, not a constant"
     }
   } else {
+    regsub { \[\d+\]$} $signal {} wire
     yosys cd mutant
-    yosys select -assert-count 1 w:$signal %ci1 {*}$source %i
+    yosys select -assert-count 1 w:$wire %ci1 {*}$source %i
     yosys cd
   }
 
