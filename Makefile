@@ -367,6 +367,9 @@ formal-ring-demo: $(RING_COMMON)
 	$(RING_DIR)/ring_trace.py $(RING_BUILD)/broken/engine_0/trace.vcd $(RING_TRACE)
 	@echo "formal-ring-demo: the ring proof failed on the copy with 57 credits, as it must"
 
+# the same proof on the single-port derivative's RTL
+include tb/formal/ring_full/sp.mk
+
 # own checks that sign-off does not make: four-state reset, scan shift, clock report
 .PHONY: four-state four-state-demo scan-shift scan-shift-demo clock-report clock-report-demo
 CHECK_DIR := $(BUILD)/checks
