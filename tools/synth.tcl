@@ -5,11 +5,15 @@ set out_dir $::env(SYNTH_DIR)
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out_dir
 
-# libraries, slow corner first so its units hold
+# libraries, slow corner first so its units hold; MACRO_MASTERS names another set of memories
 set_thread_count 6
 read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
-               RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+            RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} {
+  set macros $::env(MACRO_MASTERS)
+}
+foreach macro $macros {
   read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_lef -tech $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
