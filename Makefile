@@ -116,9 +116,9 @@ $(FLOW_DIR)/8_droute.odb: $(FLOW_DIR)/7_groute.odb flow/route_detail.tcl $(LAYOU
 route-global: $(FLOW_DIR)/7_groute.odb
 route-detail: $(FLOW_DIR)/8_droute.odb
 
-# The speed grade repairs the routed layout's timing in a stage of its own (routed_repair in
-# flow/fast.tcl), which finish then reads.
-ROUTED_STAGE := $(if $(filter fast,$(FLOW_CONFIG)),8_1_repair,8_droute)
+# The speed grade and the single-port derivative repair the routed layout's timing in a stage of
+# their own (routed_repair in flow/fast.tcl and flow/sp.tcl), which finish then reads.
+ROUTED_STAGE := $(if $(filter fast sp,$(FLOW_CONFIG)),8_1_repair,8_droute)
 
 $(FLOW_DIR)/8_1_repair.odb: $(FLOW_DIR)/8_droute.odb flow/route_repair.tcl $(LAYOUT_SETTINGS) $(SDC_FILES)
 	$(PLACE_AND_ROUTE) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/8_1_repair.log
@@ -167,6 +167,7 @@ include scripts/port_trace.mk
 # release 1.6: the single-port derivative, release 1.3's RTL with single-port memories
 include eco/single_port/source.mk
 include eco/single_port/bench.mk
+include flow/sp.mk
 
 # picture of the routed layout, with the spare clusters marked
 layout-picture: $(LAYOUT_DIR)/final.odb flow/layout_picture.tcl scripts/mark_spares.py spare-report
@@ -538,13 +539,13 @@ exception-endpoints-demo: scripts/exception_endpoints.tcl
 .PHONY: signoff signoff-edec signoff-edec_rev2 own-checks outline outline-rev2 scan-shift-rev2 clock-report-rev2
 SIGNOFF_FLAGS ?=
 
-signoff: error-clear compact fast
-	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2 signoff-edec_compact signoff-edec_fast; status=$$?; \
+signoff: error-clear compact fast sp
+	$(MAKE) -j2 -k signoff-edec signoff-edec_rev2 signoff-edec_compact signoff-edec_fast signoff-edec_sp; status=$$?; \
 	  $(MAKE) own-checks error-clear-masks LAYOUT_DIR=$(ERROR_CLEAR_EDEC) LAYOUT_REV2_DIR=$(ERROR_CLEAR_REV2) \
 	    FOUR_STATE_NETLIST=$(ERROR_CLEAR_SYNTH)/edec.v FOUR_STATE_SOURCES=$(ERROR_CLEAR_SRC) && \
-	  $(MAKE) own-checks-compact && $(MAKE) own-checks-fast && exit $$status
+	  $(MAKE) own-checks-compact && $(MAKE) own-checks-fast && $(MAKE) own-checks-sp && exit $$status
 
-signoff-edec signoff-edec_rev2 signoff-edec_compact signoff-edec_fast: signoff-%:
+signoff-edec signoff-edec_rev2 signoff-edec_compact signoff-edec_fast signoff-edec_sp: signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
 	  status=$$?; tail -40 $(BUILD)/signoff/$*.log; exit $$status
@@ -652,10 +653,11 @@ congestion-placed: $(FLOW_DIR)/6_cts.odb flow/congestion_picture.tcl
 
 # congestion map of the global route, and its worst routing cells outside the macros
 .PHONY: congestion-global
+MACRO_COUNT ?= 13
 congestion-global: $(FLOW_DIR)/7_groute.odb flow/congestion_picture.tcl scripts/congestion_summary.py
 	CONGESTION_STAGE=7_groute QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion_picture.tcl 2>&1 | tee $(LOG_DIR)/congestion_global.log
 	scripts/congestion_summary.py $(REPORT_DIR)/7_groute_congestion.csv --macros $(REPORT_DIR)/7_groute_macros.tsv \
-	  | tee $(REPORT_DIR)/7_groute_congestion_summary.txt
+	  --count $(MACRO_COUNT) | tee $(REPORT_DIR)/7_groute_congestion_summary.txt
 
 # Show the summary failing on a macro list that lacks a macro, since it would count that macro's
 # cells as full routing cells.

@@ -145,8 +145,8 @@ proc top_row {inst} {
 }
 
 # North row, at the top of the core, pins facing south: from the west in order, with the north
-# pin gap where the settings put it, then the last macro at the east limit and the one before it
-# midway between its neighbours.
+# pin gap where the settings put it, then the last macro at the row's east end and the one before
+# it midway between its neighbours, each moved by the free length that the settings give it.
 set north_macros [lmap part $north_row {expr {$part eq "gap" ? [continue] : [find_macro $part]}}]
 set x $core_left
 foreach part [lrange $north_row 0 end-2] {
@@ -158,7 +158,10 @@ foreach part [lrange $north_row 0 end-2] {
   }
   set macro [find_macro $part]
   set after_gap [expr {$part eq [lindex $north_row [lsearch $north_row gap]+1]}]
-  if {$x > $core_left && !$after_gap} {
+  if {[dict exists $north_spaces $part]} {
+    set x [expr {$x + [dict get $north_spaces $part]}]
+    set after_gap 0
+  } elseif {$x > $core_left && !$after_gap} {
     set x [expr {$x + 2.0 * $macro_halo}]
   }
   set x [place_at $macro $x [top_row $macro] R0]
@@ -167,13 +170,28 @@ foreach part [lrange $north_row 0 end-2] {
   }
 }
 set west_right $x
+
+# End the row at the east limit, or at the east edge of the named engine's pair.
+set north_east $macro_east
+if {$north_east_engine ne ""} {
+  set pair_box [[find_macro "u_engine\[$north_east_engine\]" u_prob_lo] getBBox]
+  set north_east [expr {[$pair_box xMax] / double([$block getDbUnitsPerMicron])}]
+}
 set last [find_macro [lindex $north_row end]]
 set middle [find_macro [lindex $north_row end-1]]
-set last_left [expr {$macro_east - [width_of $last]}]
+set last_left [expr {$north_east - [width_of $last]}]
 set last_left [expr {$margin_x + floor(($last_left - $margin_x) / $site_width) * $site_width}]
 place_at $last $last_left [top_row $last] R0
 set middle_left [expr {($west_right + $last_left - [width_of $middle]) / 2.0}]
-place_at $middle $middle_left [top_row $middle] R0
+if {[dict exists $north_spaces [lindex $north_row end-1]]} {
+  set middle_left [expr {$west_right + [dict get $north_spaces [lindex $north_row end-1]]}]
+}
+set middle_right [place_at $middle $middle_left [top_row $middle] R0]
+if {$middle_right + 2.0 * $macro_halo > $last_left + 1e-6} {
+  error "floorplan: the north row does not fit west of [format %.2f $north_east] um"
+}
+puts [format "floorplan: north row ends at %.2f um, %.2f um free between its last two macros" \
+  [expr {$last_left + [width_of $last]}] [expr {$last_left - $middle_right}]]
 
 # Give the edge of a group of macros in microns: the lowest bottom or the highest top.
 proc row_edge {insts edge} {

@@ -50,6 +50,12 @@ set south_gap 140.0
 set south_row {0 1 u_handoff gap 2 3}
 set north_row {u_stage_lo gap u_stage_hi u_flag_queue u_ctx_above}
 
+# Free length in um west of a north-row macro, from its neighbour's edge or from the end of the pin
+# gap. A macro without one follows its neighbour two halos apart, and the one before the last sits
+# midway. An engine's number ends the row at the east edge of its pair instead of the east limit.
+set north_spaces {}
+set north_east_engine ""
+
 # pins
 set pin_layer_ns Metal2
 set pin_layer_ew Metal3

@@ -98,8 +98,15 @@ proc box_of {inst} {
   list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
-# macro count, orientation and rows
-check [expr {[llength $macros] == 13}] "[llength $macros] macros placed (13 expected)"
+# macro count, orientation and rows: each macro of the north row, and of the south row a pair for
+# each engine and one for each other name
+set expected [llength [lmap part $north_row {expr {$part eq "gap" ? [continue] : $part}}]]
+foreach part $south_row {
+  if {$part ne "gap"} {
+    incr expected [expr {[string is integer $part] ? 2 : 1}]
+  }
+}
+check [expr {[llength $macros] == $expected}] "[llength $macros] macros placed ($expected expected)"
 set core_top [um [$core yMax]]
 set core_bottom [um [$core yMin]]
 set core_left [um [$core xMin]]

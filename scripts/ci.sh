@@ -56,6 +56,13 @@ step speed_grade_function signoff run signoff/edec_fast.toml --only design,bench
 step port_trace make port-trace-fast
 step fast_flow make fast-ci-flow
 
+# the single-port derivative: its patched sources, their bench with its mutants, the checks' failing
+# demonstrations and its flow
+step single_port_source make single-port-source
+step single_port_function signoff run signoff/edec_sp.toml --only design,bench,coverage,mutants --out build/signoff/ci_sp
+step single_port_demos make single-port-demos
+step sp_flow make sp-ci-flow
+
 if [ -n "$failures" ]; then
   echo "ci: failed steps:$failures"
 fi

@@ -115,7 +115,21 @@ def compare_shape(old, new, shift, new_die_right):
     return wrong
 
 
-def compare(first_path, second_path, same_outline=False):
+def compare_order(old, new):
+    """Return what is wrong with one shape of a signal port in another outline."""
+    wrong = []
+    if new["edge"] != old["edge"]:
+        wrong.append(f"moved from the {old['edge']} edge to the {new['edge']} edge")
+    if new["order"] != old["order"]:
+        wrong.append(f"order {new['order']}, was {old['order']}")
+    if new["layer"] != old["layer"]:
+        wrong.append(f"layer {new['layer']}, was {old['layer']}")
+    if new["box"] != old["box"]:
+        wrong.append(f"shape {','.join(um(v) for v in new['box'])}, was {','.join(um(v) for v in old['box'])}")
+    return wrong
+
+
+def compare(first_path, second_path, same_outline=False, same_order=False):
     try:
         first_die, first_ports, first_macros = read_pin_file(first_path)
         second_die, second_ports, second_macros = read_pin_file(second_path)
@@ -135,7 +149,7 @@ def compare(first_path, second_path, same_outline=False):
     for key, side in (("x", "west"), ("y", "south")):
         if first_die[key] != second_die[key]:
             failures.append(f"die: the {side} edge moved")
-    if first_die["y"] + first_die["top"] != second_die["y"] + second_die["top"]:
+    if first_die["y"] + first_die["top"] != second_die["y"] + second_die["top"] and not same_order:
         failures.append("die: the north edge moved")
     if same_outline and shift != 0:
         failures.append("die: the east edge moved, and the outline must stay")
@@ -163,16 +177,21 @@ def compare(first_path, second_path, same_outline=False):
         if len(new_shapes) != len(old_shapes):
             problems.append(f"{len(new_shapes)} shapes, was {len(old_shapes)}")
         for old, new in zip(old_shapes, new_shapes):
-            problems.extend(compare_shape(old, new, shift, new_die_right))
+            if same_order:
+                problems.extend(compare_order(old, new))
+            else:
+                problems.extend(compare_shape(old, new, shift, new_die_right))
         if problems:
             counts[edge]["wrong"] += 1
             failures.append(f"{edge} pin {name}: {'; '.join(problems)}")
 
     for edge in KEPT_EDGES:
         count = counts[edge]
-        say(f"{edge:5} {count['pins']:4} pins, {count['wrong']} moved or changed")
+        say(f"{edge:5} {count['pins']:4} pins, {count['wrong']} {'changed' if same_order else 'moved or changed'}")
     east = counts["east"]
-    if same_outline:
+    if same_order:
+        say(f"east  {east['pins']:4} pins, {east['wrong']} changed")
+    elif same_outline:
         say(f"east  {east['pins']:4} pins, {east['wrong']} moved or changed")
     else:
         say(f"east  {east['pins']:4} pins, {east['pins'] - east['wrong']} moved with the edge, {east['wrong']} not")
@@ -194,8 +213,11 @@ def compare(first_path, second_path, same_outline=False):
             failures.append(f"{old_port['use']} pin {name}: {new_port['use']} on {', '.join(new_layers)}, "
                             f"was on {', '.join(old_layers)}")
 
-    # macros: base position, orientation and master
+    # macros: base position, orientation and master, unless the memories are another layout's
     moved_macros = 0
+    if same_order:
+        say(f"macros {len(first_macros)} in the first layout, {len(second_macros)} in the second, not compared")
+        first_macros = second_macros = {}
     for name in sorted(set(first_macros) - set(second_macros)):
         failures.append(f"macro {name}: missing in the second revision")
     for name in sorted(set(second_macros) - set(first_macros)):
@@ -213,7 +235,8 @@ def compare(first_path, second_path, same_outline=False):
         if problems:
             moved_macros += 1
             failures.append(f"macro {name}: {'; '.join(problems)}")
-    say(f"macros {len(first_macros)} in the first revision, {len(second_macros)} in the second, {moved_macros} moved or changed")
+    if not same_order:
+        say(f"macros {len(first_macros)} in the first revision, {len(second_macros)} in the second, {moved_macros} moved or changed")
 
     # differences, a few of each kind
     kinds = {}
@@ -228,7 +251,9 @@ def compare(first_path, second_path, same_outline=False):
     if failures:
         say(f"FAIL, {len(failures)} differences between the revisions")
         return 1
-    if same_outline:
+    if same_order:
+        say("PASS, every pin on its edge and layer, in its order, with its shape")
+    elif same_outline:
         say("PASS, every pin of every edge and every macro in place")
     else:
         say("PASS, kept pins and macros in place, east pins moved with the edge")
@@ -286,8 +311,12 @@ def main():
     parser.add_argument("second", help="pin file of the second revision")
     parser.add_argument("--same-outline", action="store_true",
                         help="hold the east edge and its pins in place too, for a layout in the same slot")
+    parser.add_argument("--same-order", action="store_true",
+                        help="hold each pin's edge, order, layer and shape only, for a layout of another outline")
     arguments = parser.parse_args()
-    return compare(arguments.first, arguments.second, arguments.same_outline)
+    if arguments.same_outline and arguments.same_order:
+        parser.error("--same-outline and --same-order exclude each other")
+    return compare(arguments.first, arguments.second, arguments.same_outline, arguments.same_order)
 
 
 if __name__ == "__main__":

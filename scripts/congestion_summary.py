@@ -32,10 +32,11 @@ def main():
     parser.add_argument("--macros", required=True, help="macro boxes, as the picture script writes them")
     parser.add_argument("--halo", type=float, default=4.0)
     parser.add_argument("--worst", type=int, default=8)
+    parser.add_argument("--count", type=int, default=13, help="macros that the layout holds")
     args = parser.parse_args()
     macros = read_macros(args.macros)
-    if len(macros) != 13:
-        print(f"congestion: FAIL {args.macros} lists {len(macros)} macros, not 13")
+    if len(macros) != args.count:
+        print(f"congestion: FAIL {args.macros} lists {len(macros)} macros, not {args.count}")
         return 1
 
     # read the cells of the map, without those under a macro and its halo

@@ -1,5 +1,7 @@
-# Sign-off settings of the edec block that every configuration shares: macros, scan and crossings
+# Sign-off settings of the two-port configurations of edec: macros, scan and crossings
+include = ["signoff/edec_scan_crossings.toml"]
 
+# the memories of releases 1.0 to 1.5
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -11,43 +13,3 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# scan chains are stitched by the flow after global placement
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after global placement, so the RTL has the ports with outputs tied low"
-
-# pointers, counts and a toggle that change one bit at a time, each bit into two flops
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_stream_in.u_fifo.write_gray", "u_stream_in.u_fifo.read_gray", "u_stream_in.u_clk.freed_gray", "u_stream_in.u_fab.error_toggle"]
-reason = "the FIFO pointers and the freed-beat counts are Gray coded, and the fab_clk error indication is a toggle, so each crossing word changes in one bit at a time"
-
-# reset pins into their own synchronizers
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_rst_sync_clk.stage"]
-reason = "rst_n is asserted asynchronously and released through the clk reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["fab_rst_n"]
-to = ["u_rst_sync_fab.stage"]
-reason = "fab_rst_n is asserted asynchronously and released through the fab_clk reset synchronizer"
-
-# each domain's reset level carried into the other
-[[crossing]]
-scheme = "reset"
-from = ["clk_side_reset", "u_rst_sync_fab.stage[1]"]
-reason = "the reset level of each domain reaches the other through a two-flop synchronizer and is applied there synchronously"
-
-# FIFO words read only after their write pointer has crossed
-[[crossing]]
-scheme = "qualified"
-from = ["u_stream_in.u_fifo.storage"]
-reason = "a FIFO word is read on clk only after the synchronized write pointer shows it written, and stays unchanged until the read pointer has passed it"
