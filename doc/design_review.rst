@@ -24,7 +24,9 @@ and compact2). Findings 47 to 50 come from the review of the plan of the speed
 grade of release 1.5, by a reviewer who had no part in it and read the plan,
 the derivative's limits and the measured runs. Findings 51 to 59 were found in
 the speed grade's own trials and runs (runs fast0 to fast6) and in the review
-of its RTL patches.
+of its RTL patches. Findings 60 to 63 come from the review of the plan of the
+single-port derivative of release 1.6. Findings 64 and 65 were found while its
+RTL patches were written.
 Every fix is now part of the specification and the interface specification.
 
 Bench runs are named as in the specification (Scan and test). The two
@@ -620,6 +622,83 @@ resets.
      - The views take the configuration's own functional constraints.
      - the views' SDC of each mode and corner at 7.692 ns, and the view
        checks (``make views-fast``)
+     - closed
+   * - 60
+     - Stalled staging writes drop ``s_axis_tready`` inside a burst: with
+       reads first, five grants in a row stop the FIFO's pops for 40.8 ns
+       while 4.1 more beats arrive. A beat counts against the eight entries
+       for about 44 ns of synchronizer round trip, so the FIFO fills and the
+       locked testbench fails the run.
+     - high
+     - The ring write takes the single port in every cycle in which the FIFO
+       offers a beat, as release 1.3's write port does, and reads take the
+       cycles left in round-robin order, one outstanding each.
+     - every run of the locked testbench on the patched RTL (12 of 12,
+       ``make single-port-bench``), the assertions on each grant's wait and
+       on the FIFO's overflow with their failing demonstrations (``make
+       single-port-demos``), and 337 cycles a macroblock on the workload
+       before and after
+     - closed
+   * - 61
+     - An eight-cycle handoff wheel breaks the 6-cycle bound for contexts
+       already in the ring: with *P* = 4 and engine 0 two columns ahead, a
+       context written in one slot and asked for later waits up to 11 cycles
+       for the next read slot. With one or two partitions every above-row
+       context takes this path.
+     - medium
+     - The four-cycle wheel stays. Phase *e* belongs to consumer *e* and its
+       producer: the consumer's read if it asks, otherwise the producer's
+       write. The assertion covers every context from either source.
+     - the handoff assertion in every bench and directed run, with 1, 2, 4
+       and 8 partitions and runs of skipped macroblocks (``make
+       single-port-directed``), and its failing demonstration on a ring read
+       delayed by one turn (``make single-port-handoff-demo``)
+     - closed
+   * - 62
+     - A north-row macro over the header decoder's corner: with
+       ``u_ctx_above`` at the east end of a full-length row, the header
+       decoder's open area falls from about 0.487 to 0.352 mm², where
+       compact2's and fast6's fullest routing cells lay.
+     - medium
+     - The north row ends at engine 3's east edge, and the whole core height
+       east of it is left to the header decoder's logic.
+     - the congestion map, worst paths by group and layout picture of each
+       attempt at global routing, against compact2's and fast6's (runs sp1
+       to sp3)
+     - closed
+   * - 63
+     - The cell-area goal's stated derivation: compact2's 1,108,393 µm² and
+       2% is 1,130,561 µm², not the locked 1,132,900 µm².
+     - low
+     - None needed. The goal is the compact derivative's, kept, about 2%
+       above compact2's area.
+     - sign-off's goals
+     - closed
+   * - 64
+     - The plan keeps up to two forwarded contexts at each consumer until the
+       ring holds them. A producer holds its offer until the ring takes it
+       and stalls its next macroblock meanwhile, so only one context a
+       producer can be pending, and the forward path's register already
+       shows it to the consumer in every cycle until the write.
+     - low
+     - No store is added. The handoff assertion counts from the first cycle
+       in which the context is offered or written.
+     - the handoff assertion in every bench and directed run, whose longest
+       wait is 6 cycles
+     - closed
+   * - 65
+     - A free staging cycle comes about every six cycles only in steady
+       streaming. After a backlog in the FIFO, for example behind a held
+       configuration packet, the pops run back to back for up to 49 cycles
+       (the eight entries and the beats that arrive meanwhile), so five
+       readers are not always served within about 30 cycles.
+     - low
+     - None in the RTL, since a longer wait costs throughput only. The
+       assertion bounds each wait at 250 cycles, five free cycles after runs
+       of at most 49 writes.
+     - the grant-wait assertion in every run, and the longest wait printed
+       by the bench and directed runs (14 cycles in the locked bench, 22 in
+       the full-rate streaming run)
      - closed
 
 The bench rows pass in all twelve bench runs under the sign-off command, with

@@ -454,6 +454,79 @@ What integration does differently
 * The block decodes in the same number of cycles (337 a macroblock on the
   workload), so a macroblock takes about 6% less time.
 
+Single-port derivative
+======================
+
+Release 1.6 adds ``edec_sp``, the compact derivative's design with single-port
+memories in a die about 8% smaller. Its ports, clocks, modes, port budgets,
+packet and record formats, error and reset rules are ``edec_compact``'s, and
+every port carries the same records in the same order with the same content.
+Only the cycle in which a record leaves or a credit comes back can differ, so
+everything said above for the compact derivative holds for it but the
+footprint, the pin positions, the memories and the figures of its own layout.
+
+Footprint and pins
+------------------
+
+The die is 3,522.96 × 880.74 µm (3,102,812 µm²), 4:1, with the same margins,
+layers and supply straps. Every pin keeps its edge, layer, pitch and order
+(``make compare-pins-sp`` against ``edec_compact``), at positions that follow
+the new gaps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Edge
+     - Pins
+     - Position in ``edec_sp`` (``edec_compact`` in parentheses)
+   * - north
+     - 80
+     - 817.92 to 931.68 µm from the west edge (719.04 to 832.80)
+   * - south
+     - 67
+     - 1,525.92 to 1,620.96 µm from the west edge (the same)
+   * - east
+     - 67
+     - 452.34 to 535.50 µm above the south edge (456.12 to 539.28)
+   * - west
+     - 32
+     - 398.16 to 554.40 µm above the south edge (401.94 to 558.18), ``clk``
+       at 493.92 µm (497.70)
+
+Take the exact positions from ``pins/edec_sp.pins.csv`` or the LEF view.
+
+What integration does differently
+---------------------------------
+
+* Place the smaller abstract and connect every pin at its new position. The
+  stream DMA's pins move 98.88 µm east, and the east and west pins 3.78 µm
+  down with the centre of the logic band.
+* Count 12 SRAMs instead of 13, all single-port macros of the kit:
+  ``u_stage`` RM_IHPSG13_1P_512x64, ``u_flag_queue`` RM_IHPSG13_1P_512x16,
+  ``u_handoff`` RM_IHPSG13_1P_512x32, ``u_ctx_above`` and the eight
+  probability memories as before. Memory test and the SoC's SRAM lists must
+  follow, and the BIST inputs stay tied inactive inside the block.
+* Expect a credit to come back, and a ``dma_req`` bit to rise, a few cycles
+  later than in ``edec_compact``, because a staging read can wait for a cycle
+  that the ring write leaves. The DMA rules do not change: serve every ring
+  whose ``dma_req`` bit is high, in bursts of at most 16 beats.
+* Expect the coefficient records of different rows to interleave on
+  ``m_axis`` in another order, since the engines' timing moves by a few
+  cycles. The interface already leaves that order free, and every row's
+  records keep their order.
+* Read the derivative's own views (``make views-sp``, in
+  ``build/views/edec_sp``, every file name starting with ``edec_sp``) and its
+  constraints (``constraints/edec_sp_func.sdc`` and the shift mode). The cell
+  is still ``edec``.
+* Time it with its own Liberty or netlist and SPEF. The mean clock arrival at
+  its ``clk`` registers is 2.61 ns at the slow corner and 1.17 ns at the fast
+  one (run sp4).
+* Plan the supply with the derivative's figures: the sustained workload draws
+  39.3 mW at the typical corner, and sign-off measured a static IR drop of
+  0.10% inside the block (run sp4). The block's claim on each rail stays at
+  0.5%.
+
 Duties of the neighbours
 ========================
 

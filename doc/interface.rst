@@ -783,6 +783,39 @@ that the order is free.
        of frame N on both outputs is accepted before any record of frame N+1
        is offered.
 
+In the single-port derivative ``edec_sp`` the staging rings, the flag queue and
+the handoff ring each have one port, so a read and a write also meet on it.
+The rows below replace the three above for that derivative. Every other rule
+holds for it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Resource (``edec_sp``)
+     - Requesters
+     - Rule and outcome
+   * - ``u_stage`` port
+     - the ring write, the header decoder and the four engines
+     - The ring write takes the port in every cycle in which the FIFO offers
+       a beat, so ``s_axis_tready`` behaves as in ``edec``. The readers take
+       the other cycles in round robin, one read outstanding each, with their
+       data the same fixed number of cycles after the grant as in ``edec``.
+       A read waits at most 250 cycles. The
+       order between readers is free. A credit comes back when its beat is
+       freed after its read, so ``dma_req`` can rise a few cycles later than
+       in ``edec``.
+   * - ``u_handoff`` port
+     - consumer *e* and its producer
+     - Phase *e* of the four-cycle wheel goes to consumer *e*'s read if it
+       asks, otherwise to its producer's write. A producer holds its context
+       until the ring takes it, at most one turn more, and its consumer can
+       take it from the forward path meanwhile.
+   * - ``u_flag_queue`` port
+     - header decoder (write), the engines (read)
+     - Engine *e* reads in phase *e*. The header decoder's write waits for a
+       cycle in which no read issues (``fw_ready`` low meanwhile).
+
 Accept the two outputs independently of each other. The header stream can run
 up to four macroblock rows ahead of the coefficient stream, since the flag queue
 holds four rows. A receiver that waits on one output for more than that before

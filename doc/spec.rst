@@ -1268,6 +1268,245 @@ slow corner and 0.17 ns at the fast one, the registers' own spread is 0.208 ns, 
 inputs need a third less area of hold delay cells than in the compact derivative. The workload
 draws 40.93 mW (run fast6).
 
+Single-port derivative
+======================
+
+Release 1.6 adds ``edec_sp``, a smaller derivative of the compact derivative
+for the SoC's next die. The staging rings, the flag queue and the handoff ring
+move from two-port macros to single-port macros of the kit, which take
+265,300 µm² less, and the die shrinks by that much at the compact derivative's
+density. The derivative keeps release 1.3's ports, clocks, modes, port
+budgets, packet and record formats, error and reset rules, and the records of
+every port in the same order with the same content. Only the cycle in which an
+output record leaves or a credit comes back may differ. ``clk`` stays at
+8.169 ns. ``edec``, ``edec_rev2``, ``edec_compact`` and ``edec_fast`` stay as
+released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``edec_sp``
+   * - sign-off configuration
+     - ``signoff/edec_sp.toml``, which includes the locked
+       ``signoff/edec_sp.limits.toml``
+   * - RTL
+     - release 1.3's RTL with the patches of ``eco/single_port``, which make
+       applies to a copy in ``build/sp/src``
+   * - SRAMs
+     - 12: ``u_stage`` RM_IHPSG13_1P_512x64, ``u_flag_queue``
+       RM_IHPSG13_1P_512x16, ``u_handoff`` RM_IHPSG13_1P_512x32,
+       ``u_ctx_above`` RM_IHPSG13_1P_256x64 and the eight
+       RM_IHPSG13_1P_256x48, 935,100 µm² against 1,200,434 µm²
+   * - outline
+     - 4:1, 227 rows, die 3,522.96 × 880.74 µm (3,102,812 µm²), core
+       3,502.56 × 858.06 µm
+   * - constraints
+     - ``constraints/edec_sp_func.sdc`` (functional mode at 8.169 ns) and the
+       shift mode of the other configurations
+   * - flow
+     - the configuration ``sp`` (``flow/sp.tcl``, ``flow/sp.mk``), in
+       ``build/sp``
+   * - goals (locked)
+     - at most 500 cycles a macroblock, die at most 3,110,000 µm², workload
+       power at most 40.0 mW, cell area at most 1,132,900 µm² with the spares
+
+Memories and their port schedules
+---------------------------------
+
+Each memory keeps release 1.3's addresses and content. Each single-port
+macro takes one access a cycle, a read or a write, from a register set beside
+it (``port_en``, ``port_we``, ``port_addr``, ``port_data``) that each unit
+loads with the access it chose. Read data still reaches its capture register
+two edges after the access is chosen, so every read keeps release 1.3's
+latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Memory
+     - Schedule
+   * - ``u_stage``
+     - One 64-bit beat a word at the rings' addresses, in place of
+       ``u_stage_lo`` and ``u_stage_hi``. The ring write takes the port in
+       every cycle in which the FIFO offers a beat (``ring_wr_valid``), as the
+       write port of release 1.3 does, so the FIFO drains as before and
+       ``s_axis_tready`` keeps release 1.3's behaviour. In every other cycle
+       the arbiter grants one of the five readers in round-robin order, each
+       with one read outstanding, and the data follows the grant by exactly
+       3 cycles.
+   * - ``u_flag_queue``
+     - Engine *e* reads in phase *e* of the four-cycle wheel, as before, and
+       the write guard stays. The header decoder's write is taken, and
+       ``fw_ready`` raised, in any cycle in which no read issues.
+   * - ``u_handoff``
+     - Phase *e* of the four-cycle wheel belongs to consumer *e* and its
+       producer: the consumer's read if it asks, otherwise the producer's
+       write. No two engines contend for a cycle.
+
+A write into the staging ring never waits, so a read waits for the cycles
+that the write leaves. Beats arrive at ``fab_clk``'s rate at most, so in
+steady streaming at least 18% of the cycles are free. A longer run of writes
+follows a backlog in the FIFO, for example after a held configuration packet.
+In *L* cycles the FIFO can pop at most its 8 beats and the 0.817 *L* + 1 beats
+that arrive meanwhile, so a run of writes lasts at most 49 cycles. Round robin
+grants a reader that can read within five free cycles, so its wait stays
+under 5 × 50 = 250 cycles. An assertion in ``edec_stage_ctrl`` fails any wait
+of 250 cycles, and a second one any read granted in a write cycle. An engine's
+window already waits on its ready flag whenever its ring runs empty, so a
+longer wait costs throughput only.
+
+Handoff bound
+-------------
+
+A ring read still takes at most 6 cycles: up to 3 waiting for the consumer's
+phase, the read, the capture register and the transport. A producer's write
+waits at most one more turn of the wheel when its consumer reads in its
+phase, because a consumer asks again only after its next macroblock. The
+producer holds its offer (``ho_wr_valid``) until the ring takes it, and the
+forward path's register copies that offer in every cycle, so a context is
+within the consumer's reach from its end until the ring holds it. A consumer
+waiting for it takes it from the forward path within 3 cycles of its end.
+The assertion in ``edec_handoff`` now covers every context: from the first
+cycle in which a consumer waits and its context is either offered by its
+producer or written to the ring, the context must arrive within 6 cycles.
+
+The plan kept up to two forwarded contexts at each consumer until the ring
+held them. Because the producer holds its offer, the forward register already
+holds the one context that can be pending, so no store was added
+(Kettledrum-EDEC design review, row 64).
+
+Throughput
+----------
+
+The workload runs at 337 cycles a macroblock on the patched RTL, as on
+release 1.3's, because the engines' windows read far less often than once in
+the free cycles. Every run of the locked testbench passes unchanged on the
+patched RTL.
+
+Timing budget
+-------------
+
+The first placement with its clock tree (run sp1) was timed at 8.169 ns on
+the flow's estimate of sign-off's slow RC with ``scripts/path_groups.tcl``.
+No group misses, so the RTL needs no timing change and the SRAMs keep the
+registers' clock. The single-port macros give data 6.25 to 6.73 ns after their
+clock at the slow corner, against 6.56 to 6.86 ns for the two-port ones, which
+is where the reads gain. Each port's register set adds one 2:1 select before
+its address register (the write or the granted read), which the handoff and
+staging groups carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Group
+     - Slack ns
+     - Worst path and budget
+   * - SRAM reads into their capture registers
+     - +0.365
+     - ``u_stage``'s data into its capture register, 9.78 ns of data path
+       with the read access. No early SRAM clock is needed.
+   * - SRAM inputs
+     - +4.485
+     - an engine's probability address; room for the hold delay cells
+   * - bool loop, first cycle (into ``split``)
+     - +0.891
+     - through the 11-way probability select and the multiply, as in
+       release 1.3
+   * - bool loop, second cycle (out of ``split``)
+     - +0.915
+     - into the clock gates' enables
+   * - probability word at a token's start
+     - +0.936
+     - out of the capture register of ``u_prob_lo``
+   * - into the handoff ring's unit
+     - +0.852
+     - engine 0's read request into the port's address register, across
+       the band to ``u_handoff``
+   * - out of the handoff ring's unit
+     - +0.902
+     - ``u_handoff``'s data into its capture register
+   * - crossings and FIFO words
+     - +4.167
+     - set by the reset levels and by each crossing's bound
+   * - out of frame control
+     - +0.916
+     - the configuration into engine 3's window
+   * - ports
+     - +1.008
+     - the west outputs (50% of the period); north, south and east keep
+       +1.372 ns or more
+   * - every path
+     - +0.312
+     - 33 endpoints within 0.5 ns, 31 of them SRAM reads
+
+The placement's figures are estimates before routing. The routed layout
+reads less on the long nets across the band (Kettledrum-EDEC design review,
+row 58), so the flow repairs the routed layout once more on its own
+extraction, as the speed grade's does.
+
+Floorplan
+---------
+
+The outline keeps the compact derivative's density with 265,300 µm² less of
+macros. 227 rows of 3.78 µm give a core 858.06 µm high and a die
+880.74 µm high with the margins, and 4:1 makes it 3,522.96 µm long
+(3,102,812 µm²). The core is 3,502.56 × 858.06 µm, 7,297 sites of 0.48 µm.
+228 rows would give 3,129,540 µm², over the goal of 3,110,000 µm².
+
+The south row is the compact derivative's: outlets, the four engine pairs,
+and the south pin gap between engines 1 and 2. It ends at engine 3's east
+edge, about 2,926 µm into the core. East of it the whole core height, about
+476 × 858 µm, is left to the header decoder's logic, because compact2's and
+fast6's fullest routing cells lay in the south half of the band there and a
+macro above would cut the header decoder's open area by more than a quarter
+(Kettledrum-EDEC design review, row 62).
+
+The north row ends at the same x. It holds 2,222 µm of macros and the 160 µm
+north pin gap, west to east: ``u_stage`` west of the gap, so that the stream
+input writes it from under the gap, ``u_handoff``, ``u_flag_queue``, and
+``u_ctx_above`` at the row's east end next to the header decoder. The band
+between the north row (191.34 µm) and the engine stacks (297.56 µm) is
+365 µm of rows (y 311.56 to 676.62 µm), against 379 µm in the compact
+derivative, and carries the same spanning nets on a length 151 µm shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Macro
+     - x in the die (µm)
+     - Reason
+   * - ``u_stage``
+     - 10.08 to 794.56
+     - the stream input writes it from under the north pin gap
+   * - north pin gap
+     - 794.56 to 954.56
+     - the stream DMA's 80 pins
+   * - ``u_handoff``
+     - 1,474.56 to 1,891.20
+     - over the ring's own registers, at most 1.59 mm from an engine's
+       logic
+   * - ``u_flag_queue``
+     - 1,903.20 to 2,140.00
+     - between the ring and the header decoder, which writes it
+   * - ``u_ctx_above``
+     - 2,151.84 to 2,936.32
+     - next to the header decoder, ending at engine 3's east edge
+
+The row's free length goes between the pin gap and ``u_handoff`` (520 µm).
+The staging arbiter and the ring pointers settle in the middle of their five
+readers, about x = 1,500 µm, whatever the north row does, and the handoff
+ring's registers follow their macro. With ``u_handoff`` 360 µm east of the
+gap its registers stood east of it, and both units crowded the band under
+the arbiter (run sp1). With ``u_handoff`` right after the gap, the opened
+column over the arbiter drew the arbiter, the header decoder's fetch and the
+ring's registers to the same place (run sp3). Both were worse on timing and
+congestion than the layout kept (run sp2).
+
 Sources of the numbers
 ======================
 

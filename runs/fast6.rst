@@ -109,6 +109,12 @@ wire length                                3.745 m               4.392 m
 flow minus sign-off, worst 20 endpoints    not compared          −0.076 ns on average
 =========================================  ====================  ====================
 
+The row "hold at the SRAM inputs, fast" was checked again with ``scripts/sram_slack.tcl``, which
+times the SRAM inputs apart from every other endpoint (``make sram-slack-fast``). In both layouts
+the block's worst hold path ends at an SRAM input (``u_ctx_above`` ``A_DIN[0]`` in compact2,
+``A_DIN[2]`` in fast6), so the row equals the block's worst hold and stands as written. Away from
+the SRAM inputs sign-off's own report reads +0.117 ns (compact2) and +0.131 ns (fast6).
+
 Compact2's 38.60 mW scaled to 130 MHz is 41.0 mW. Against that, the clock tree draws 0.94 mW
 more (the 0.20 ns slew target and the SRAM branches) and the flops 1.14 mW less, since the
 configuration copies are gated and frame control no longer holds the partition sizes. The hold
