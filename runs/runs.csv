@@ -77,3 +77,7 @@ fast6,2026-12-25,eaf0e1d,whole sign-off (edec_fast),0.112,0.000,0.082,0,0,113326
 views15,2026-12-25,d0971f4,hand-off views (edec_fast),0.112,,0.082,,,,make views-fast on fast6's layout: every view check passes; LEF 3674.16 x 918.54 um with 248 pins; Liberty at slow typical and fast; SDC by mode and corner at 7.692 ns
 release15,2026-12-25,e2a58e1,release sign-off (edec_fast),0.112,0.000,0.082,,0,1133269,signoff run --release on fast6's layout: SIGNOFF PASS (30 checks) with every recorded figure within 2%
 final15,2026-12-25,e17088b,make signoff end to end (both revisions and both derivatives),0.112,0.000,0.082,,0,1133269,release 1.5's checkout on a clean clone: every final DEF byte-identical to eco13's compact2's and fast6's; edec and edec_rev2 SIGNOFF PASS (31 checks each) and edec_compact and edec_fast SIGNOFF PASS (30 checks each) with the record check; own checks and the four mask comparisons pass; exit 0 after 144 minutes
+sp1,2026-12-26,6f8f63e,global route (edec_sp),-0.092,,0.150,0,,1120812,single-port derivative's first floorplan: u_handoff 360 um east of the north pin gap; slack by path group at global routing (second bool cycle +0.164 ns); 1.21% of routing cells above 90% with a hot place under u_handoff where the staging arbiter and the ring's registers meet; not kept
+sp2,2026-12-26,6f8f63e,global route (edec_sp),0.375,,0.150,0,,1101283,u_handoff 520 um east of the pin gap over its own registers: every group improved (+0.375 ns at global routing); 0.99% above 90%; kept
+sp3,2026-12-26,6f8f63e,global route (edec_sp),0.149,,0.150,0,,1100658,u_handoff right after the pin gap to open the row over the arbiter: worse on every measure (+0.149 ns; 1.16% above 90%); the arbiter and the ring's registers met again at x 1540 um; dropped
+sp4,2026-12-26,0cbd875,whole sign-off (edec_sp),0.356,0.000,0.127,0,0,1116444,single-port derivative on sp2's north row with the routed repair stage: SIGNOFF PASS with every goal (39.29 mW; cell area 1116444 um2; die 3102812 um2; 337 cycles a macroblock); recorded; own checks and views pass

@@ -55,3 +55,17 @@ edec_rev2,setup_slack_ns,0.378115
 edec_rev2,synth_cells,40547
 edec_rev2,timed_endpoints,48212
 edec_rev2,wire_length_um,4.51384e+06
+edec_sp,bench_cycles_per_mb,337
+edec_sp,cell_area_um2,1.11644e+06
+edec_sp,core_area_um2,3.00541e+06
+edec_sp,die_area_um2,3.10281e+06
+edec_sp,excepted_endpoints,628
+edec_sp,exceptions,20
+edec_sp,hold_slack_ns,0.127039
+edec_sp,max_delays_ns,58.169
+edec_sp,period_ns,8.169
+edec_sp,power_mw,39.2943
+edec_sp,setup_slack_ns,0.35647
+edec_sp,synth_cells,40715
+edec_sp,timed_endpoints,47994
+edec_sp,wire_length_um,4.45304e+06

@@ -10,7 +10,9 @@ tree (``6_cts``) and at global routing (``7_groute``) by three results: the wors
 (``scripts/path_groups.tcl`` on ``constraints/edec_sp_func.sdc`` at the slow corner), the
 congestion map with its summary outside the macros (``make sp-congestion``), and the layout
 picture (``make sp-picture``). The pictures are beside this record as ``sp1_placed.png``,
-``sp1_congestion.png`` and so on.
+``sp1_congestion.png`` and so on. The runs were made on top of commit 6f8f63e, before the flow's files were
+committed in 0cbd875; their settings differ from 0cbd875's only in ``north_spaces``, as the table
+gives it.
 
 ================  =======================  ==============  ==============  =======  ========
 Run               ``u_handoff`` (x, µm)     worst, placed   worst, routed   > 90%    overflow
