@@ -520,8 +520,10 @@ What integration does differently
   constraints (``constraints/edec_sp_func.sdc`` and the shift mode). The cell
   is still ``edec``.
 * Time it with its own Liberty or netlist and SPEF. The mean clock arrival at
-  its ``clk`` registers is 2.61 ns at the slow corner and 1.17 ns at the fast
-  one (run sp4).
+  its ``clk`` registers is 2.61 ns at the slow corner, 1.68 ns at the typical
+  one and 1.17 ns at the fast one (``edec_compact``: 2.62, 1.69 and 1.18 ns),
+  so the Liberty arcs move only a little, but the netlist and the tree are
+  new (run sp4).
 * Plan the supply with the derivative's figures: the sustained workload draws
   39.3 mW at the typical corner, and sign-off measured a static IR drop of
   0.10% inside the block (run sp4). The block's claim on each rail stays at

@@ -1507,6 +1507,18 @@ column over the arbiter drew the arbiter, the header decoder's fetch and the
 ring's registers to the same place (run sp3). Both were worse on timing and
 congestion than the layout kept (run sp2).
 
+Measured
+--------
+
+Run sp4 signed the derivative off at 8.169 ns with +0.356 ns of setup at the slow corner and
++0.127 ns of hold at the fast one, 39.29 mW on the workload, 1,116,444 µm² of cells with the
+spares and a die of 3,102,812 µm². The tightest paths are the engines' read requests into the
+handoff ring's port address register (+0.337 ns on the final extraction), where the select of the
+turn's read or write address meets engine 3's 1.27 mm route. The SRAM reads keep +0.624 ns, the
+bool loop +1.169 ns in its first cycle and +1.296 ns in its second, and the SRAM inputs +3.988 ns
+of setup and +0.127 ns of hold. On sign-off's worst 20 endpoints the flow reads 0.004 ns less
+slack than sign-off on average.
+
 Sources of the numbers
 ======================
 

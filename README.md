@@ -6,7 +6,9 @@ headers and the DCT tokens of four interleaved macroblock rows at once, and send
 records south. It is one flat level, `edec`, in IHP SG13G2 at 122.4 MHz with 13 of the kit's SRAMs, delivered in two
 revisions of one netlist: `edec`, and `edec_rev2`, whose east 5% of the length goes to the east neighbour. Release 1.4
 adds `edec_compact`, release 1.3's design laid out anew in a die about a quarter smaller for the SoC's next die, and
-release 1.5 adds `edec_fast`, its speed grade at 130.0 MHz in the same slot and pins.
+release 1.5 adds `edec_fast`, its speed grade at 130.0 MHz in the same slot and pins. Release 1.6 adds `edec_sp`,
+the compact derivative's design with single-port memories for the staging rings, the flag queue and the handoff ring,
+in a die 8% smaller.
 
 ![Routed layout of the first revision, spare clusters circled](doc/layout.png)
 
@@ -20,31 +22,30 @@ between them. The white circles mark the clusters of spare cells. The second rev
 
 ## Status
 
-Release 1.5 adds the speed grade `edec_fast`: the compact derivative's slot (die 3,674.16 x 918.54 um, every pin at its
-`edec_compact` position, the same macro rows and 13 SRAMs) with `clk` at 130.0 MHz (7.692 ns), release 1.3's ports and
-behaviour at every port cycle for cycle, `fab_clk` at 100 MHz, scan shift at 25 MHz and every port budget in ns. It is
-**signed off**, and `edec`, `edec_rev2` and `edec_compact` stay as released:
+Release 1.6 adds the single-port derivative `edec_sp`: release 1.3's design with `u_stage` (one 1P_512x64 macro in
+place of two two-port ones), `u_flag_queue` and `u_handoff` on single-port macros of the kit, 12 SRAMs, in a 4:1 die of
+3,522.96 x 880.74 um, with release 1.3's ports, clocks, modes, budgets and records. It is **signed off**, and `edec`,
+`edec_rev2`, `edec_compact` and `edec_fast` stay as released:
 
-- Run `fast6` (`make signoff-edec_fast SIGNOFF_FLAGS=--record` from commit eaf0e1d) ended in `SIGNOFF PASS` with every
+- Run `sp4` (`make signoff-edec_sp SIGNOFF_FLAGS=--record` from commit 0cbd875) ended in `SIGNOFF PASS` with every
   goal of its locked limits, in both modes, with the equivalence and RTL checks against the patched RTL
-  (`runs/fast6.rst`). `signoff run --release` then passed on it (run `release15`), and `make signoff` on a clean
-  clone of the release's checkout, e17088b, signed off all four configurations and exited 0 (run `final15`). Its own
-  checks passed: outline and
-  utilization, port-register spread, clock latency and skew at slow and fast with the SRAMs' scheduled advance reported
-  apart, scan shift through the eight chains, the four-state reset check on its netlist, the power breakdown, the spare
-  report, the handoff report, the cell area by kind, the slack by path group, the flow against sign-off on the worst
-  20 endpoints, the port trace against release 1.3 over every bench run, and 0 moved pins against `edec_compact`.
-- The RTL is release 1.3's with five patches (`eco/speed_grade/README.rst`): the bool loop's probability select moved
-  into its second cycle with a three-way select into the multiply, both outcomes of the compare normalized beside it,
-  each engine's own copy of the frame configuration on a clock gate of its own, and an assertion of at most two idle
-  cycles between tokens. The locked bench passes every run unchanged with 337 cycles a macroblock, and the port trace
-  of every run equals release 1.3's record for record (`make port-trace-fast`).
-- The flow (Kettledrum-EDEC specification, Speed grade) times both corners on sign-off's RC scaling with no setup held
-  in hand, clocks the 13 SRAMs 0.42 ns ahead of the registers on branches of their own, fences each engine over its
-  pair during global placement, hangs each engine on one tap, and repairs the routed layout once more on its own
-  extraction. Five layouts before it were judged and dropped (`runs/fast0.rst`, `runs/fast1.rst`).
-- A clean clone of eaf0e1d built `edec`, `edec_rev2` and `edec_compact` to final DEFs byte-identical to run eco13's and
-  compact2's.
+  (`runs/sp4.rst`). `signoff run --release` then passed on it (run `release16`). Its own checks passed: outline and
+  utilization, port-register spread, clock latency and skew at slow and fast, scan shift through the eight chains, the
+  four-state reset check on its netlist, the power breakdown, the spare report, the handoff report, the cell area by
+  kind, the slack by path group, the SRAM inputs' slack apart, the flow against sign-off on the worst 20 endpoints,
+  and the pin comparison against `edec_compact` (every pin on its edge and layer, in its order).
+- The RTL is release 1.3's with five patches (`eco/single_port`): the ring write takes the staging port whenever the
+  FIFO offers a beat and the five readers take the cycles left in round robin; the header decoder writes the flag queue
+  in any cycle that no read takes; the handoff wheel gives phase e to consumer e's read, else to its producer's write;
+  and checks on each grant's wait, the port's sharing, the FIFO's overflow and every handoff context. Every locked
+  bench run passes unchanged, with 337 cycles a macroblock as before, five directed runs cover the cases of the plan,
+  and each new check was seen failing on a mutant (`make single-port-bench`, `single-port-directed`,
+  `single-port-demos`).
+- The floorplan keeps the compact derivative's south row and density, ends the north row at engine 3's east edge and
+  leaves the whole core height east of it to the header decoder. Three north rows were judged at placement and global
+  routing (`runs/sp1.rst`); the kept one puts `u_handoff` over its own registers, 520 um east of the pin gap.
+- Make still builds `edec`, `edec_rev2`, `edec_compact` and `edec_fast` to final DEFs byte-identical to eco13's,
+  compact2's and fast6's (scratch rebuilds after the shared scripts changed).
 
 Open, and not part of the sign-off verdict:
 
@@ -69,13 +70,41 @@ Open, and not part of the sign-off verdict:
   locked bench, which this release may not change. The three survivors over all modules are release 1.3's (the
   merge's take during an abort, the ring-full compare and the freed-count synchronizer's reset, see below). Of the two
   in control logic, `start` stuck at 1 in engine 2's `done` logic is release 1.3's survivor 100, which the proof
-  `engine_done` covers on release 1.3's RTL (not run again on the patched RTL). The other is new in the draw of
-  frame control's patched text: the key-frame bit of `frame_cfg` inverted on its hold path (`cfg_key_frame` of the
-  header decoder), with no test or proof yet. Release 1.3's and the compact derivative's draws stand as before. The bench has no fabric reset with `test_mode` at
-  1, and it reads the first and last cycles in which the `clk` side sees a fabric reset only through their bounds at
+  `engine_done` covers on release 1.3's RTL and, with the configuration copy's clock gate modelled, on the patched
+  RTL. The other is new in the draw of frame control's patched text (`edec_frame_ctrl.sv:134`): the key-frame bit of
+  `frame_cfg` inverted at its register's output, which feeds both the register's hold path and the header decoder's
+  `cfg_key_frame`. The proof `cfg_key_frame` shows that it changes no output, because the header decoder reads the bit
+  only at `frame_start`, two cycles after the load, when the two inversions cancel (`make formal-mutants-fast`,
+  `tb/formal/mutants/README.rst`). Release 1.3's and the compact derivative's draws stand as before. The bench has no
+  fabric reset with `test_mode` at 1, and it reads the first and last cycles in which the `clk` side sees a fabric reset only through their bounds at
   the ports.
 - The cell area is within 974 um2 (first revision) and 337 um2 (second) of its goal, release 1.0's area, with the
-  spares counted. The compact derivative's is 24,507 um2 under its own goal, the speed grade's 8,431 um2.
+  spares counted. The compact derivative's is 24,507 um2 under its own goal, the speed grade's 8,431 um2 and the
+  single-port derivative's 16,456 um2.
+- The single-port derivative's record comparison against release 1.3 (`make port-trace-sp`) fails in one of the 12
+  locked runs and is a listed miss. Compared row by row on `m_axis`, with an aborted frame's records compared as far as
+  both sides sent them, 11 runs equal release 1.3's records. In `reset_both` the bench draws its DMA gaps and reset
+  points from one random generator, and its DMA follows `dma_req`, whose credits come back a few cycles later, so the
+  first reset lands at 98.8 us instead of 78.5 us and the two runs decode different frames (first difference: `m_axis`
+  frame 1, row 0, record 1). The locked bench may not change. Compared strictly in port order, 8 of the 12 runs
+  differ only in how rows of different engines interleave on `m_axis`, which the interface leaves free (Ordering), and
+  in `reset_fab` an abort cuts six frames 1 to 3 header records apart, since it lands in another cycle.
+- In none of the locked runs were all five staging readers eligible at once (four at most); the directed run
+  `sp_stream` reaches it in 6 cycles, none of them a ring write cycle. The handoff assertion's bound holds with no
+  margin: the longest wait is exactly 6 cycles in every run. The directed reset run on two partitions (seed 8) found no
+  fabric reset against a pending flag write in 120 resets and is left out of `single-port-directed`; the four- and
+  eight-partition runs meet every reset kind against every pending access kind.
+- The single-port derivative's mutants are 27 of 30 over all modules and 19 of 20 in control logic, above the bars.
+  Two survivors are release 1.3's (the merge's take during an abort and a constant bit of the token's probability
+  select), survivor 14 (ring 2's full compare with one bit stuck) is shown harmless by the ring-full proof on the
+  patched RTL with the mutant applied, in the functional mode and for resets of at least 16 edges, and survivor 100
+  is release 1.3's, in a row engine that the derivative holds byte for byte (`tb/formal/ring_full/README.rst`,
+  `tb/formal/mutants/README.rst`). The four-state reset check runs on the derivative's netlist only, since the script
+  takes its RTL list from the released design description.
+- The single-port derivative's registers spread 0.401 ns at the slow corner (compact2: 0.371 ns) and 0.99% of its
+  routing cells are above 90% (compact2: 0.47%), the fullest south of `u_ctx_above` where the header decoder starts.
+  Both pass sign-off with room. The plan's die area of 3,102,790 um2 is 3,102,812 um2 for the same 3,522.96 x
+  880.74 um.
 - Some register banks that the census shows would pay keep their multiplexers: every `fab_clk` register, the stream
   input's FIFO words and configuration, the frame configuration and the staging pointers, about 5 mW in all
   (`runs/gating1.rst`).
@@ -96,30 +125,89 @@ which the sign-off, CI, the four-state bench and the compact derivative's synthe
 gave a die of 4,233.60 x 1,058.40 um (4.481 mm2), which the specification's limits hold as a goal and the floorplan
 takes as fixed.
 
-| target | specification | `edec_fast` 1.5 (fast6, eaf0e1d) | `edec_compact` 1.4 (compact2, a5063b8) | `edec` 1.3 (eco13, d3e0923) | `edec_rev2` 1.3 (eco13, d3e0923) | `edec` 1.2 (eco12, 55c2c28) | `edec_rev2` 1.2 (eco12, 55c2c28) | `edec` 1.1 (full10, 94afea8) | `edec_rev2` 1.1 (full10, 94afea8) | `edec` 1.0 (full5, ee64c3e) | `edec_rev2` 1.0 (full5, ee64c3e) |
-|---|---|---|---|---|---|---|---|---|---|---|---|
-| throughput, 1080p30 | at most 500 cycles a macroblock | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 |
-| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0; 1.5: 130.0 MHz | +0.112 ns at 130.0 MHz | +0.350 ns | +0.381 ns | +0.378 ns | +0.381 ns | +0.378 ns | +0.489 ns | +0.478 ns | +0.333 ns | +0.375 ns |
-| hold, all corners | >= 0 | +0.082 ns | +0.108 ns | +0.064 ns | +0.109 ns | +0.064 ns | +0.109 ns | +0.089 ns | +0.094 ns | +0.083 ns | +0.099 ns |
-| fabric clock | 100 MHz, asynchronous | met; crossings checked, each bounded by its launching clock's period | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met | met |
-| scan shift | 25 MHz, eight chains | timed; 19,878 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | same | same | same | same |
-| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met | met | met | met |
-| port registers | within 300 ps of the clock's mean (500 ps beside an SRAM) | 109 ps | 249 ps | 198 ps | 206 ps | 198 ps | 206 ps | 239 ps (336 ps in shift) | 216 ps (319 ps in shift) | 175 ps | 204 ps |
-| clock | | latency 2.78 ns, skew 0.21 ns (SRAMs 0.42 ns early), slew 126 ps | latency 2.62 ns, skew 0.39 ns, slew 130 ps | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | 3.14 ns, 0.68 ns, 131 ps | 3.14 ns, 0.65 ns, 133 ps | 2.92 ns, 0.44 ns, 101 ps | 2.92 ns, 0.45 ns, 129 ps |
-| power, workload | 1.1 to 1.3: at most 44.7 mW; 1.4: at most 41.4 mW; 1.5: at most 43.0 mW | 40.9 mW | 38.6 mW | 40.6 mW | 40.6 mW | 40.6 mW | 40.6 mW | 37.5 mW | 37.5 mW | 63.8 mW | 63.8 mW |
-| cell area, spares counted | 1.1 to 1.3: at most release 1.0's; 1.4: at most 1,132,900 um2; 1.5: at most 1,141,700 um2 | 1,133,269 um2 | 1,108,393 um2 | 1,109,700 um2 | 1,110,337 um2 | 1,109,700 um2 | 1,110,337 um2 | 1,069,797 um2 | 1,072,855 um2 | 1,110,674 um2 | 1,114,281 um2 |
-| size | about 32,000 cells (the limits plan 64,000) | 40,575 cells after its own synthesis of the patched RTL at 7.692 ns | 40,557 cells after its own synthesis of the RTL with both changes | 40,547 cells after synthesis of the RTL with both changes | same netlist | 40,888 cells after synthesis of the frozen RTL (40,546 of the changed RTL) | same netlist | 40,354 | same netlist | 50,880 | same netlist |
-| spare cells | 1.2 and 1.3: about 2%, every register within about 150 um | 105 clusters, 1,680 cells, 142 um; none in use | 105 clusters, 1,680 cells, 138 um; none in use | 99 clusters, 1,584 cells, 146 um; 1 cell in use | 94 clusters, 1,504 cells, 146 um; 1 cell in use | 99 clusters, 1,584 cells, 146 um | 94 clusters, 1,504 cells, 146 um | none | none | none | none |
-| metal-only change | 1.2 and 1.3: no cell added, removed, moved or resized | new layout on every layer | new layout on every layer | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | | | | |
-| outline | 4:1, die at most 4,481,000 um2; 1.4: at most 3,400,000 um2 | 3,674.16 x 918.54 um (3,374,863 um2); 0 pins and 0 SRAMs moved against `edec_compact` | 3,674.16 x 918.54 um (3,374,863 um2) | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | same | same | same | same |
-| late change | east 5% cut, N/S/W pins and SRAMs kept | no second revision | no second revision |  | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved |
-| static IR drop | under 3% per rail | 0.12% | 0.09% | 0.07% | 0.08% | 0.07% | 0.08% | 0.08% | 0.08% | 0.06% | 0.08% |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | same | same | same | same |
-| DRC and LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+| target | specification | `edec_sp` 1.6 (sp4, 0cbd875) | `edec_fast` 1.5 (fast6, eaf0e1d) | `edec_compact` 1.4 (compact2, a5063b8) | `edec` 1.3 (eco13, d3e0923) | `edec_rev2` 1.3 (eco13, d3e0923) | `edec` 1.2 (eco12, 55c2c28) | `edec_rev2` 1.2 (eco12, 55c2c28) | `edec` 1.1 (full10, 94afea8) | `edec_rev2` 1.1 (full10, 94afea8) | `edec` 1.0 (full5, ee64c3e) | `edec_rev2` 1.0 (full5, ee64c3e) |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| throughput, 1080p30 | at most 500 cycles a macroblock | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 | 337 |
+| main clock, slow corner, 5% OCV | 122.4 MHz, setup slack >= 0; 1.5: 130.0 MHz | +0.356 ns | +0.112 ns at 130.0 MHz | +0.350 ns | +0.381 ns | +0.378 ns | +0.381 ns | +0.378 ns | +0.489 ns | +0.478 ns | +0.333 ns | +0.375 ns |
+| hold, all corners | >= 0 | +0.127 ns | +0.082 ns | +0.108 ns | +0.064 ns | +0.109 ns | +0.064 ns | +0.109 ns | +0.089 ns | +0.094 ns | +0.083 ns | +0.099 ns |
+| fabric clock | 100 MHz, asynchronous | met; crossings checked, each bounded by its launching clock's period | met; crossings checked, each bounded by its launching clock's period | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met; crossings checked | met | met |
+| scan shift | 25 MHz, eight chains | timed; 19,612 bits shift | timed; 19,878 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | timed; 19,662 bits shift | same | same | same | same |
+| port budgets | N 4.5, S 3.3, E 4.1 ns; W 50% | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met | met | met | met |
+| port registers | within 300 ps of the clock's mean (500 ps beside an SRAM) | 219 ps (253 ps in shift) | 109 ps | 249 ps | 198 ps | 206 ps | 198 ps | 206 ps | 239 ps (336 ps in shift) | 216 ps (319 ps in shift) | 175 ps | 204 ps |
+| clock | | latency 2.61 ns, skew 0.41 ns, slew 126 ps | latency 2.78 ns, skew 0.21 ns (SRAMs 0.42 ns early), slew 126 ps | latency 2.62 ns, skew 0.39 ns, slew 130 ps | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | latency 3.06 ns, skew 0.29 ns, slew 132 ps | latency 3.06 ns, skew 0.31 ns, slew 135 ps | 3.14 ns, 0.68 ns, 131 ps | 3.14 ns, 0.65 ns, 133 ps | 2.92 ns, 0.44 ns, 101 ps | 2.92 ns, 0.45 ns, 129 ps |
+| power, workload | 1.1 to 1.3: at most 44.7 mW; 1.4: at most 41.4 mW; 1.5: at most 43.0 mW; 1.6: at most 40.0 mW | 39.3 mW | 40.9 mW | 38.6 mW | 40.6 mW | 40.6 mW | 40.6 mW | 40.6 mW | 37.5 mW | 37.5 mW | 63.8 mW | 63.8 mW |
+| cell area, spares counted | 1.1 to 1.3: at most release 1.0's; 1.4: at most 1,132,900 um2; 1.5: at most 1,141,700 um2; 1.6: at most 1,132,900 um2 | 1,116,444 um2 | 1,133,269 um2 | 1,108,393 um2 | 1,109,700 um2 | 1,110,337 um2 | 1,109,700 um2 | 1,110,337 um2 | 1,069,797 um2 | 1,072,855 um2 | 1,110,674 um2 | 1,114,281 um2 |
+| size | about 32,000 cells (the limits plan 64,000) | 40,715 cells after its own synthesis of the patched RTL | 40,575 cells after its own synthesis of the patched RTL at 7.692 ns | 40,557 cells after its own synthesis of the RTL with both changes | 40,547 cells after synthesis of the RTL with both changes | same netlist | 40,888 cells after synthesis of the frozen RTL (40,546 of the changed RTL) | same netlist | 40,354 | same netlist | 50,880 | same netlist |
+| spare cells | 1.2 and 1.3: about 2%, every register within about 150 um | 101 clusters, 1,616 cells, 143 um; none in use | 105 clusters, 1,680 cells, 142 um; none in use | 105 clusters, 1,680 cells, 138 um; none in use | 99 clusters, 1,584 cells, 146 um; 1 cell in use | 94 clusters, 1,504 cells, 146 um; 1 cell in use | 99 clusters, 1,584 cells, 146 um | 94 clusters, 1,504 cells, 146 um | none | none | none | none |
+| metal-only change | 1.2 and 1.3: no cell added, removed, moved or resized | new layout on every layer | new layout on every layer | new layout on every layer | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 6 nets rerouted (4 in 1.3); Metal2 to Metal4 and Via1 to Via3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | 0, 0, 0, 0; 2 nets rerouted; Metal2, Via1, Via2, Metal3 | | | | |
+| outline | 4:1, die at most 4,481,000 um2; 1.4: at most 3,400,000 um2; 1.6: at most 3,110,000 um2 | 3,522.96 x 880.74 um (3,102,812 um2); 12 SRAMs; pins on `edec_compact`'s edges and layers, in its order | 3,674.16 x 918.54 um (3,374,863 um2); 0 pins and 0 SRAMs moved against `edec_compact` | 3,674.16 x 918.54 um (3,374,863 um2) | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | 4,233.60 x 1,058.40 um | 4,021.92 x 1,058.40 um | same | same | same | same |
+| late change | east 5% cut, N/S/W pins and SRAMs kept | no second revision | no second revision | no second revision |  | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved | | 0 pins moved on N, S, W; 0 SRAMs moved |
+| static IR drop | under 3% per rail | 0.10% | 0.12% | 0.09% | 0.07% | 0.08% | 0.07% | 0.08% | 0.08% | 0.08% | 0.06% | 0.08% |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | Metal2 to Metal5, no router violation | same | same | same | same |
+| DRC and LVS | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+
+## Release 1.6
+
+![Routed layout of the single-port derivative, at the scale of the first revision, spare clusters circled](doc/layout_sp.png)
+
+Release 1.6 adds `edec_sp` at the figures of run `sp4` (commit 0cbd875), in the table above. The picture shows its
+routed layout: `u_stage` west of the north pin gap, `u_handoff` 520 um east of it over the ring's own registers,
+`u_flag_queue` and `u_ctx_above` closing the north row at engine 3's east edge, the compact derivative's south row of
+engine pairs, and the header decoder over the whole core height east of the engines. The global route's congestion
+map is `doc/congestion_sp.png`.
+
+The specification (Single-port derivative) gives each memory's port schedule, the bounds on a staging read's wait
+and on a handoff context, the throughput, the timing budget of the first placement by path group and the floorplan
+with its reasons; the interface specification (Ordering) gives the single-port memories' rules. The design review
+(rows 60 to 65) lists the plan's findings and those found while the RTL was written, and the integration guide
+(Single-port derivative) says what integration does differently from `edec_compact`: the footprint and pins, 12
+SRAMs, and credits that can come back later under the same interface rules. The attempts are recorded in
+`runs/sp1.rst` (three north rows, each with its paths by group, congestion map and placed picture) and
+`runs/sp4.rst` (the signed-off layout, with its comparison against compact2). The views of the derivative were made
+from sp4's layout (`make views-sp`, `build/views/edec_sp`): every view check passed, with Liberty models, SDC by mode
+and corner and timing reports at 8.169 ns (worst setup +0.356 ns at slow, as sign-off read).
+
+The derivative's figures against compact2: the die is 8.1% smaller with 22% less macro area and the same share of
+the rows filled at placement, the workload keeps 337 cycles a macroblock and draws 39.3 mW (38.6), setup is
++0.356 ns (+0.350) and hold +0.127 ns (+0.108), and the cell area is 1,116,444 um2 (1,108,393) against the goal of
+1,132,900 um2. The SRAM reads gain 0.27 ns from the single-port macros' access, and the handoff ring's input, now
+through a select of the turn's read or write address, is the tightest group at +0.337 ns.
+
+`signoff run signoff/edec_sp.toml --release` passed on sp4's layout (run `release16`, 30 checks, every recorded figure
+within 2%). The commit that adds this section is release 1.6's checkout: it holds the release's figures and documents,
+and from 0cbd875 to it the commits change no file that a layout is built from. Run `final16` is `make signoff` on a
+clean clone of it, for all five configurations.
 
 ## Release 1.5
 
 ![Routed layout of the speed grade, at the scale of the first revision, spare clusters circled](doc/layout_fast.png)
+
+Release 1.5 adds the speed grade `edec_fast`: the compact derivative's slot (die 3,674.16 x 918.54 um, every pin at its
+`edec_compact` position, the same macro rows and 13 SRAMs) with `clk` at 130.0 MHz (7.692 ns), release 1.3's ports and
+behaviour at every port cycle for cycle, `fab_clk` at 100 MHz, scan shift at 25 MHz and every port budget in ns. It is
+signed off, and `edec`, `edec_rev2` and `edec_compact` stay as released:
+
+- Run `fast6` (`make signoff-edec_fast SIGNOFF_FLAGS=--record` from commit eaf0e1d) ended in `SIGNOFF PASS` with every
+  goal of its locked limits, in both modes, with the equivalence and RTL checks against the patched RTL
+  (`runs/fast6.rst`). `signoff run --release` then passed on it (run `release15`), and `make signoff` on a clean
+  clone of the release's checkout, e17088b, signed off all four configurations and exited 0 (run `final15`). Its own
+  checks passed: outline and
+  utilization, port-register spread, clock latency and skew at slow and fast with the SRAMs' scheduled advance reported
+  apart, scan shift through the eight chains, the four-state reset check on its netlist, the power breakdown, the spare
+  report, the handoff report, the cell area by kind, the slack by path group, the flow against sign-off on the worst
+  20 endpoints, the port trace against release 1.3 over every bench run, and 0 moved pins against `edec_compact`.
+- The RTL is release 1.3's with five patches (`eco/speed_grade/README.rst`): the bool loop's probability select moved
+  into its second cycle with a three-way select into the multiply, both outcomes of the compare normalized beside it,
+  each engine's own copy of the frame configuration on a clock gate of its own, and an assertion of at most two idle
+  cycles between tokens. The locked bench passes every run unchanged with 337 cycles a macroblock, and the port trace
+  of every run equals release 1.3's record for record (`make port-trace-fast`).
+- The flow (Kettledrum-EDEC specification, Speed grade) times both corners on sign-off's RC scaling with no setup held
+  in hand, clocks the 13 SRAMs 0.42 ns ahead of the registers on branches of their own, fences each engine over its
+  pair during global placement, hangs each engine on one tap, and repairs the routed layout once more on its own
+  extraction. Five layouts before it were judged and dropped (`runs/fast0.rst`, `runs/fast1.rst`).
+- A clean clone of eaf0e1d built `edec`, `edec_rev2` and `edec_compact` to final DEFs byte-identical to run eco13's and
+  compact2's.
+
 
 Release 1.5 adds `edec_fast` at the figures of run `fast6` (commit eaf0e1d), in the table above. The picture shows its
 routed layout on the compact derivative's floorplan: the engines' logic stands over their own pairs, each fenced there
@@ -267,7 +355,7 @@ the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and table checks, the release's patched sources, sign-off of lock, design, bench, coverage and mutants, the bench in four states, the formal checks of the surviving mutants and the ring-full proof, then the flow through placement with its floorplan check, equivalence and early sign-off, for the first revision, the compact derivative and the speed grade, and the speed grade's sources, bench, coverage and port trace against release 1.3 |
+| `make ci` | the test command: model and table checks, the release's patched sources, sign-off of lock, design, bench, coverage and mutants, the bench in four states, the formal checks of the surviving mutants and the ring-full proof, then the flow through placement with its floorplan check, equivalence and early sign-off, for the first revision, the compact derivative, the speed grade and the single-port derivative, the speed grade's sources, mutant proofs, bench, coverage and port trace against release 1.3, and the single-port derivative's sources, bench, coverage, mutants and the demonstrations of its checks |
 | `make bench-four-state`, `formal-mutants` | the bench in four states, and the formal checks of surviving mutants (`tb/formal/`) |
 | `make formal-ring`, `formal-ring-all` | the proof that a staging ring is never written while full, for ring 2 or for all nine (`tb/formal/ring_full/`) |
 | `make bench` | the twelve testbench runs under sign-off |
@@ -285,6 +373,11 @@ the design off.
 | `make speed-grade-source`, `fast`, `fast-place`, `fast-route-global` | the speed grade's patched sources (`eco/speed_grade/README.rst`), and its layout from its own synthesis to `build/fast/flow/final.gds`, or to placement or global routing |
 | `make fast-groups`, `fast-groups-final`, `fast-congestion`, `fast-layout-picture` | the speed grade's slack by path group at global routing and on the final layout, its congestion map and its layout picture |
 | `make own-checks-fast`, `views-fast`, `port-trace-fast`, `compare-slack-fast` | the speed grade's own checks, its hand-off views in `build/views/edec_fast`, the port trace against release 1.3 over every bench run, and the flow's slack against sign-off's |
+| `make single-port-source`, `sp`, `sp-place`, `sp-route-global` | the single-port derivative's patched sources (`eco/single_port`), and its layout from its own synthesis to `build/sp/flow/final.gds`, or to placement or global routing |
+| `make single-port-bench`, `single-port-directed`, `single-port-demos`, `port-trace-sp` | every locked bench run on the patched RTL with its figures, the directed runs, the new checks seen failing on mutants, and the record comparison against release 1.3 |
+| `make formal-ring-sp-all`, `formal-ring-sp-survivor`, `formal-mutants-fast` | the ring-full proof on the single-port RTL and on its mutant survivor 14, and the mutant proofs on the speed grade's RTL |
+| `make sp-groups`, `sp-groups-final`, `sp-congestion`, `sp-layout-picture`, `own-checks-sp`, `views-sp` | the derivative's slack by path group, congestion map, layout picture, own checks (`compare-slack-sp`, `sram-slack-sp`, `compare-pins-sp` among them) and hand-off views in `build/views/edec_sp` |
+| `make sram-slack`, `sram-slack-fast` | worst setup and hold at the SRAM inputs of a routed layout, apart from the rest, at both corners |
 | `make handoff-report`, `cell-area`, `congestion-global` | the handoff ring's distance to each engine and the slack each way, the cell area by kind, and the congestion summary of a layout |
 | `make spare-report`, `spare-report-rev2` | the spare cells of each routed revision by type and region, and each register's distance to a cluster |
 | `make views-all` | the hand-off views of both revisions in `build/views/edec` and `build/views/edec_rev2`: GDS, LEF, Liberty at slow, typical and fast, netlists, SPEF, SDC by mode and corner, timing reports and the pin file |
@@ -294,7 +387,7 @@ the design off.
 | `make power-breakdown`, `power-breakdown-rev2` | power by unit and class from a whole sign-off's power table |
 | `make census` | the register census of the workload: flops by enable, bank width and enable share (`CENSUS_RECORD=build/synth/registers.tsv` marks the gated bits) |
 | `make exception-endpoints` | the endpoints that each timing exception takes, by mode |
-| `make signoff` | both revisions' bases and both ECOs, the compact derivative and the speed grade to GDS, the whole sign-off of each revision's release 1.3 layout and of the two derivatives, two at a time, then the own checks on each, the power breakdown, the pin comparisons and the mask comparisons |
+| `make signoff` | both revisions' bases and both ECOs, the compact derivative, the speed grade and the single-port derivative to GDS, the whole sign-off of each revision's release 1.3 layout and of the three derivatives, two at a time, then the own checks on each, the power breakdown, the pin comparisons and the mask comparisons |
 | `make layout-picture`, `layout-picture-rev2`, `congestion-picture` | the pictures above and `doc/congestion.png` |
 
 Build results go under `build/`, which you can make a link to a larger disk. Two whole sign-offs side by side took up
@@ -309,15 +402,16 @@ to 33 GB of memory here.
 | `model/` | the Python reference model, VP8 tables and stream generator |
 | `tests/cases/` | generated test streams and expected records |
 | `constraints/` | SDC by mode, and the constraints that synthesis alone reads |
-| `flow/` | layout stages in Tcl, with the settings of the compact derivative in `flow/compact.tcl` and of the speed grade in `flow/fast.tcl`, and their make rules in `flow/compact.mk` and `flow/fast.mk` |
+| `flow/` | layout stages in Tcl, with the settings of the compact derivative in `flow/compact.tcl`, of the speed grade in `flow/fast.tcl` and of the single-port derivative in `flow/sp.tcl`, and their make rules in `flow/compact.mk`, `flow/fast.mk` and `flow/sp.mk` |
 | `eco/rev2/` | the second revision's ECO and its make rules |
 | `eco/apply.tcl`, `eco/cones.py` | the ECO stage that applies a patch list to a routed layout, and the cone comparison, shared by the changes after the freeze |
 | `eco/frame_count/` | release 1.2's status count ECO: patches of the RTL and testbench, and the patch lists of both revisions |
 | `eco/error_clear/` | release 1.3's error clear ECO: patches of the RTL and testbench, and the patch lists of both revisions |
 | `eco/speed_grade/` | release 1.5's speed grade: patches of release 1.3's RTL that make applies to a copy |
-| `pins/` | the pin files of both revisions and of the two derivatives, generated from their routed layouts |
+| `eco/single_port/` | release 1.6's single-port derivative: patches of release 1.3's RTL that make applies to a copy, its model list, the directed runs' bench patch, probe and case generator, and the demonstration mutants |
+| `pins/` | the pin files of both revisions and of the three derivatives, generated from their routed layouts |
 | `tools/` | the tool-specific scripts and make include |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both revisions and of the two derivatives, and the locked limits |
+| `signoff/` | sign-off configurations of both revisions and of the three derivatives, and the locked limits |
 | `doc/` | specification and guides |
 | `runs/` | the table of runs and their records |
