@@ -82,3 +82,4 @@ sp2,2026-12-26,6f8f63e,global route (edec_sp),0.375,,0.150,0,,1101283,u_handoff 
 sp3,2026-12-26,6f8f63e,global route (edec_sp),0.149,,0.150,0,,1100658,u_handoff right after the pin gap to open the row over the arbiter: worse on every measure (+0.149 ns; 1.16% above 90%); the arbiter and the ring's registers met again at x 1540 um; dropped
 sp4,2026-12-26,0cbd875,whole sign-off (edec_sp),0.356,0.000,0.127,0,0,1116444,single-port derivative on sp2's north row with the routed repair stage: SIGNOFF PASS with every goal (39.29 mW; cell area 1116444 um2; die 3102812 um2; 337 cycles a macroblock); recorded; own checks and views pass
 release16,2026-12-26,1c5ba7d,release sign-off (edec_sp),0.356,0.000,0.127,,0,1116444,signoff run --release on sp4's layout: SIGNOFF PASS (30 checks) with every recorded figure within 2%; views of sp4's layout pass every view check
+final16,2026-12-26,8b1ae56,make signoff end to end (both revisions and three derivatives),0.356,0.000,0.127,,0,1116444,release 1.6's checkout on a clean clone: every final DEF byte-identical to eco13's compact2's fast6's and sp4's; edec and edec_rev2 SIGNOFF PASS (31 checks each) and edec_compact edec_fast and edec_sp SIGNOFF PASS (30 checks each) with the record check; own checks and the four mask comparisons pass; exit 0 after 197 minutes

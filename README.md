@@ -29,7 +29,8 @@ place of two two-port ones), `u_flag_queue` and `u_handoff` on single-port macro
 
 - Run `sp4` (`make signoff-edec_sp SIGNOFF_FLAGS=--record` from commit 0cbd875) ended in `SIGNOFF PASS` with every
   goal of its locked limits, in both modes, with the equivalence and RTL checks against the patched RTL
-  (`runs/sp4.rst`). `signoff run --release` then passed on it (run `release16`). Its own checks passed: outline and
+  (`runs/sp4.rst`). `signoff run --release` then passed on it (run `release16`), and `make signoff` on a clean clone
+  of the release's checkout, 8b1ae56, signed off all five configurations and exited 0 (run `final16`). Its own checks passed: outline and
   utilization, port-register spread, clock latency and skew at slow and fast, scan shift through the eight chains, the
   four-state reset check on its netlist, the power breakdown, the spare report, the handoff report, the cell area by
   kind, the slack by path group, the SRAM inputs' slack apart, the flow against sign-off on the worst 20 endpoints,
@@ -174,9 +175,15 @@ the rows filled at placement, the workload keeps 337 cycles a macroblock and dra
 through a select of the turn's read or write address, is the tightest group at +0.337 ns.
 
 `signoff run signoff/edec_sp.toml --release` passed on sp4's layout (run `release16`, 30 checks, every recorded figure
-within 2%). The commit that adds this section is release 1.6's checkout: it holds the release's figures and documents,
-and from 0cbd875 to it the commits change no file that a layout is built from. Run `final16` is `make signoff` on a
-clean clone of it, for all five configurations.
+within 2%). Check out commit 8b1ae56 for release 1.6: it holds this section and the release's figures, and the
+commits after it only name it here and record run `final16`. From 0cbd875 to it the commits change no file that a
+layout is built from; they add records and documents.
+
+Run `final16`, `make signoff` on a clean clone of 8b1ae56, exited 0 after 197 minutes. It rebuilt every layout
+byte-identical to eco13's, compact2's, fast6's and sp4's, so the released stages still build `edec`, `edec_rev2`,
+`edec_compact` and `edec_fast` exactly as releases 1.3 to 1.5 did, and all five sign-offs passed (31, 31, 30, 30 and
+30 checks), their record checks included. The own checks of every configuration and the four mask comparisons passed
+(`runs/final16.rst`).
 
 ## Release 1.5
 
