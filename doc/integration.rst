@@ -97,9 +97,10 @@ Clocks
      - 100 MHz (10.0 ns)
      - asynchronous to ``clk``, 25 MHz in scan shift
 
-The two clocks need no phase or frequency relation, and you must not rely on
-one. Both must run whenever either reset is asserted. The block's clock trees
-start at its ``clk`` and ``fab_clk`` pins. The mean clock arrival at the
+Run each clock at its rated frequency (``clk`` at 130.0 MHz for ``edec_fast``).
+Only their phase is free, and you must not rely on a phase relation. Both must
+run whenever either reset is asserted. The block's clock trees start at its
+``clk`` and ``fab_clk`` pins. The mean clock arrival at the
 registers is about 3.1 ns at the slow corner, 2.0 ns at the typical one and
 1.4 ns at the fast one for ``clk``, and 0.7, 0.4 and 0.3 ns for ``fab_clk``
 (releases 1.1 and 1.2; release 1.0 had 2.9, 1.9 and 1.3 ns for ``clk``).
@@ -511,10 +512,10 @@ What integration does differently
   later than in ``edec_compact``, because a staging read can wait for a cycle
   that the ring write leaves. The DMA rules do not change: serve every ring
   whose ``dma_req`` bit is high, in bursts of at most 16 beats.
-* Expect the coefficient records of different rows to interleave on
-  ``m_axis`` in another order, since the engines' timing moves by a few
-  cycles. The interface already leaves that order free, and every row's
-  records keep their order.
+* Expect the coefficient records of rows from different engines to interleave
+  on ``m_axis`` in another order, since the engines' timing moves by a few
+  cycles. The interface already leaves that order free, and the rows of one
+  engine and the records of each row keep their order.
 * Read the derivative's own views (``make views-sp``, in
   ``build/views/edec_sp``, every file name starting with ``edec_sp``) and its
   constraints (``constraints/edec_sp_func.sdc`` and the shift mode). The cell
@@ -544,9 +545,11 @@ Reconstruction must:
 * Discard a frame that ends with an ``ABORTED`` record.
 
 Reconstruction and the prefetch must accept their two outputs independently.
-The header output can run up to four macroblock rows ahead of the coefficient
-output, and a receiver that waits longer on one before it accepts the other
-deadlocks the block.
+The header output is always allowed four macroblock rows ahead of the
+coefficient output and gets much further in narrow frames, where the engines'
+output FIFOs hold many skipped macroblocks (interface specification, Ordering).
+A receiver that waits for more than four rows of one output before it accepts
+the other can deadlock the block.
 
 The stream DMA must strip the frame tag and the table of partition sizes from
 each frame, send the configuration packet first, serve every ring whose

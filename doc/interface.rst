@@ -195,10 +195,10 @@ Clocks
 ======
 
 ``clk`` runs at 122.4 MHz (8.169 ns) and ``fab_clk`` at 100 MHz (10.0 ns).
-They have no phase or frequency relation. In scan shift (``test_mode`` = 1,
-``scan_en`` = 1) both run at 25 MHz. Both clocks must run whenever either reset
-is asserted, because each reset is also applied synchronously in the other
-domain.
+Each runs at its rated frequency (``clk`` at 130.0 MHz in ``edec_fast``), and
+only their phase is free. In scan shift (``test_mode`` = 1, ``scan_en`` = 1)
+both run at 25 MHz. Both clocks must run whenever either reset is asserted,
+because each reset is also applied synchronously in the other domain.
 
 Resets
 ======
@@ -256,10 +256,11 @@ At power-up and after any reset the input is in discard mode, because the DMA is
 not reset with the block and may still owe the rest of a frame. In discard mode
 every beat is accepted and dropped, every ``dma_req`` bit is 1, and no credit is
 taken. Discard mode ends with the first configuration beat (``s_axis_tdest`` =
-15) that has beat index 0 and the key-frame flag set. That beat starts the
-configuration of the first frame, and the block then decodes the frames that
-follow it. Inter frames are dropped until then, because their probabilities
-and reference state depend on frames that the block did not see.
+15) that has beat index 0 and the key-frame flag set, also one inside a packet
+whose first beat is a configuration beat. That beat starts the configuration of
+the first frame, and the block then decodes the frames that follow it. Inter
+frames are dropped until then, because their probabilities and reference state
+depend on frames that the block did not see.
 
 Packets
 =======
@@ -337,6 +338,9 @@ are 0.
      - [23:0]
      - size in bytes of token partition 2\ *k* − 1, 0 when unused
 
+A token partition with rows may also have size 0 when every macroblock of its
+rows is skipped.
+
 Outside discard mode, a configuration beat whose index is not the next one
 expected (0, then 1 to 4), or whose ``s_axis_tlast`` is not set on beat 4
 alone, sets ``status_error`` and returns the input to discard mode. The frame
@@ -363,7 +367,8 @@ The DMA must keep to these rules:
 
 Each ring has a credit count on ``fab_clk`` that starts at 56. The first
 accepted beat of a burst takes 16 credits at once. Its last beat gives back the
-ones the burst did not use (16 minus its beats). Beats that the decoder frees
+ones the burst did not use (16 minus its beats), which shows on ``dma_req[k]``
+in the second cycle after that beat is accepted. Beats that the decoder frees
 come back as well. ``dma_req[k]`` is registered and is high while ring *k* has
 at least 16 credits. The deduction shows on ``dma_req[k]`` in the cycle after
 the first beat is accepted. A ring therefore holds at most three bursts, and
@@ -499,7 +504,9 @@ not listed are 0. For each frame the records come in this order:
      - no fields, sent with ``hdr_last``
 
 The segment, loop-filter and delta values are the ones in force for the frame.
-They persist between frames, and a key frame resets them to 0 with delta mode
+They persist between frames, also through frames that disable segmentation or
+the deltas, and every frame's ``SEGMENT_Q``, ``SEGMENT_LF`` and ``LF_DELTA``
+records carry the values held. A key frame resets them to 0 with delta mode
 (VP8 Data Format and Decoding Guide, sections 9.3 and 9.4). Motion vectors are final, that is the
 prediction plus the decoded difference (VP8 Data Format and Decoding Guide, sections 5, 17 and 18).
 
@@ -534,7 +541,7 @@ bits not listed are 0.
      - row, column
    * -
      - [47]
-     - skip
+     - skip, the same as in the ``MB`` header record
    * -
      - [46:44]
      - segment code, the same as in the ``MB`` header record
@@ -608,9 +615,9 @@ the cycle in which the close would be asked for, the frame is aborted:
 3. No other record of the frame follows. The coefficient records that the
    engines had not yet passed on are dropped, and none of them reaches
    ``m_axis`` while the frame is aborted.
-4. ``status_busy`` falls when both ``ABORTED`` records have been accepted, in
-   either order. The frame is not counted on ``status_frames`` (see
-   `Status`_).
+4. ``status_busy`` falls after both ``ABORTED`` records have been accepted, in
+   either order, with the timing that `Status`_ gives. The frame is not counted
+   on ``status_frames``.
 
 The next record on ``m_axis`` after ``ABORTED`` belongs to the next frame. It is
 the first record of that frame's macroblock (0, 0), or that frame's own
@@ -632,9 +639,10 @@ Status
    * - Port
      - Behaviour
    * - ``status_busy``
-     - 1 from the cycle after the block takes a configuration until the cycle
-       after the frame is closed (``FRAME_END`` accepted, or both ``ABORTED``
-       records accepted)
+     - 1 from the cycle after the block takes a configuration until two cycles
+       after the frame is closed. When ``FRAME_END``, or the second ``ABORTED``
+       record, is accepted in cycle *c*, it is 0 from cycle *c* + 3. It is 0 for
+       at least one cycle between two frames
    * - ``status_error``
      - set and held by a reserved ``s_axis_tdest``, a burst without a request,
        a burst longer than 16 beats, a configuration beat out of order, a
@@ -642,11 +650,11 @@ Status
        and a decode error. ``rst_n`` clears it, and so does a reset of
        ``fab_rst_n`` alone (see `Error recovery`_)
    * - ``status_frames``
-     - incremented modulo 256 each time a frame completes, which is when its
-       ``FRAME_END`` is accepted. An aborted frame leaves it unchanged. It
-       takes its new value one cycle before ``status_busy`` falls, so a read
-       that sees ``status_busy`` low also sees the count of the frame that has
-       just closed. Only ``rst_n`` clears it
+     - incremented modulo 256 each time a frame completes with ``FRAME_END``.
+       An aborted frame leaves it unchanged. With ``FRAME_END`` accepted in
+       cycle *c*, it takes its new value in cycle *c* + 2, one cycle before
+       ``status_busy`` falls, so a read that sees ``status_busy`` low also sees
+       the count of the frame that has just closed. Only ``rst_n`` clears it
 
 Every status output is 0 after ``rst_n``. An error detected on the ``fab_clk``
 side shows on ``status_error`` a few ``clk`` cycles later.
@@ -669,9 +677,9 @@ which also aborts the frame in progress and keeps ``status_frames`` and the
 #. Stop the DMA after a beat with ``s_axis_tlast``. A beat that the DMA offers
    when the reset comes stays on offer under the AXI4-Stream rules, and the
    block accepts it after the reset as the first beat of a packet. If that
-   beat lies inside a packet, the block then drops everything up to the next
-   ``s_axis_tlast``, which would take the configuration of the restart with
-   it.
+   beat lies inside a data burst, the block then drops everything up to the
+   next ``s_axis_tlast``, which would take the configuration of the restart
+   with it.
 #. Hold ``fab_rst_n`` low for at least the minimum reset length (160 ns), then
    release it. ``status_error`` is 0 from about four ``clk`` cycles after the
    pin falls.
@@ -770,10 +778,12 @@ that the order is free.
      - The update pass runs only while every engine is idle.
    * - ``m_axis``
      - the four engines, through the merge
-     - Rows decoded by different engines interleave freely. The records of one
-       row come in column order, and those of one macroblock in the order
-       given above. Every record of frame N precedes frame N's ``FRAME_END``,
-       which precedes every record of frame N+1.
+     - Rows *r* and *r* + *n*, where *n* is the token partition count or 4,
+       whichever is smaller, are decoded by the same engine, and their records
+       do not interleave. Rows decoded by different engines interleave freely.
+       The records of one row come in column order, and those of one
+       macroblock in the order given above. Every record of frame N precedes
+       frame N's ``FRAME_END``, which precedes every record of frame N+1.
    * - ``hdr``
      - header decoder alone
      - The records come in the order given above.
@@ -816,10 +826,13 @@ holds for it unchanged.
      - Engine *e* reads in phase *e*. The header decoder's write waits for a
        cycle in which no read issues (``fw_ready`` low meanwhile).
 
-Accept the two outputs independently of each other. The header stream can run
-up to four macroblock rows ahead of the coefficient stream, since the flag queue
-holds four rows. A receiver that waits on one output for more than that before
-it accepts the other deadlocks the block.
+Accept the two outputs independently of each other. The header stream can always
+run four macroblock rows ahead of the coefficient stream, since the flag queue
+holds four rows. It runs further by the macroblocks that the engines' output
+FIFOs (8 records each) and the merge (2 records) hold, most in a narrow frame of
+skipped macroblocks, up to 43 rows in a frame one macroblock wide. A receiver
+that waits for more than four rows of one output before it accepts the other can
+deadlock the block.
 
 Undefined behaviour
 ===================
