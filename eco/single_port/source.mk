@@ -3,7 +3,7 @@
 SP_DIR := $(BUILD)/sp
 SP_SRC := $(SP_DIR)/src
 SP_PATCHES := eco/single_port/stage.patch eco/single_port/flag_queue.patch eco/single_port/handoff.patch \
-  eco/single_port/fifo_check.patch eco/single_port/two_port_wrappers.patch
+  eco/single_port/ring_write_check.patch eco/single_port/two_port_wrappers.patch
 SP_MODELS := eco/single_port/models.f
 SP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
