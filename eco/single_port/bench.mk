@@ -13,7 +13,8 @@ SP_DIRECTED_RUNS := sp_stream:stream:1 sp_skips:skips1,skips2,skips4,skips8:3 \
   sp_skips_pressure:skips1,skips2,skips4,skips8:4 sp_resets:skips4:5 sp_resets:skips8:10
 
 .PHONY: single-port-bench single-port-cases single-port-directed port-trace-sp port-trace-sp-demo \
-  single-port-starve-demo single-port-handoff-demo single-port-overflow-demo single-port-demos
+  single-port-starve-demo single-port-sharing-demo single-port-write-demo single-port-handoff-demo \
+  single-port-demos
 
 # every run of release 1.3's bench on the single-port RTL with the probe, then release 1.3's workload
 single-port-bench: $(SP_DIR)/design.json $(ERROR_CLEAR_DIR)/design.json scripts/sp_bench.py eco/single_port/probe.sv
@@ -84,22 +85,39 @@ single-port-starve-demo: $(SP_DIR)/design.json eco/single_port/starve_demo.patch
 	$(call SP_DEMO_RUN,starve,tokens,edec_stage_ctrl,u_wait\[2\]\.grant_within_250_cycles)
 	@echo "single-port-starve-demo: the grant wait check failed on the starved reader, as it must"
 
+# The late read keeps every record, so the run must reach the bench's own verdict with no error but
+# those of the handoff bound.
 single-port-handoff-demo: $(SP_DIR)/design.json eco/single_port/handoff_demo.patch
-	$(call SP_DEMO_RUN,handoff,tokens,edec_handoff,link\[[0-3]\]\.context_within_6_cycles)
-	@echo "single-port-handoff-demo: the handoff bound failed on the delayed ring read, as it must"
+	$(call SP_DEMO_RUN,handoff,modes,edec_handoff,link\[[0-3]\]\.context_within_6_cycles)
+	grep -E "^SUMMARY .*errors=0" $(SP_DEMO_DIR)/handoff/bench/rtl_modes.log
+	grep -x "BENCH PASS" $(SP_DEMO_DIR)/handoff/bench/rtl_modes.log
+	! grep -E "Scope: " $(SP_DEMO_DIR)/handoff/bench/rtl_modes.log | grep -v "\.context_within_6_cycles$$"
+	@echo "single-port-handoff-demo: the handoff bound failed on the write taken before the read, as it must"
 
-single-port-overflow-demo: $(SP_DIR)/design.json eco/single_port/overflow_demo.patch
-	$(call SP_DEMO_RUN,overflow,dma,edec_stream_fifo,no_overflow)
-	@echo "single-port-overflow-demo: the FIFO check failed on the push into a full FIFO, as it must"
+single-port-sharing-demo: $(SP_DIR)/design.json eco/single_port/sharing_demo.patch
+	$(call SP_DEMO_RUN,sharing,tokens,edec_stage_ctrl,staging read granted in a ring write cycle)
+	@echo "single-port-sharing-demo: the port sharing check failed on the read beside a ring write, as it must"
 
-# The bench fails on the swap as well, but the comparison must find it by itself.
-port-trace-sp-demo: $(ERROR_CLEAR_DIR)/design.json $(SP_DIR)/design.json eco/single_port/swap_demo.patch
-	$(call SP_DEMO_COPY,$(SP_DEMO_DIR)/swap,eco/single_port/swap_demo.patch)
+# The late write keeps every record and every other check, so the run must reach the bench's own
+# verdict with no error but those of ring_write_next_cycle.
+single-port-write-demo: $(SP_DIR)/design.json eco/single_port/write_delay_demo.patch
+	$(call SP_DEMO_RUN,write_delay,tokens,edec_stage_ctrl,ring_write_next_cycle)
+	grep -E "^SUMMARY .*errors=0" $(SP_DEMO_DIR)/write_delay/bench/rtl_tokens.log
+	grep -x "BENCH PASS" $(SP_DEMO_DIR)/write_delay/bench/rtl_tokens.log
+	! grep -E "^ERROR: " $(SP_DEMO_DIR)/write_delay/bench/rtl_tokens.log \
+	  | grep -v "staging ring write of the previous cycle is not on the port"
+	! grep -E "Scope: " $(SP_DEMO_DIR)/write_delay/bench/rtl_tokens.log | grep -v "\.ring_write_next_cycle$$"
+	@echo "single-port-write-demo: only the ring write check failed on the late write, as it must"
+
+# The bench fails on the inverted bit as well, but the comparison must find it by itself.
+port-trace-sp-demo: $(ERROR_CLEAR_DIR)/design.json $(SP_DIR)/design.json eco/single_port/flip_demo.patch
+	$(call SP_DEMO_COPY,$(SP_DEMO_DIR)/flip,eco/single_port/flip_demo.patch)
 	! $(SP_TRACE_RUN) scripts/port_trace.py --records --by-row --reference $(ERROR_CLEAR_DIR)/design.json \
-	  --candidate $(SP_DEMO_DIR)/swap/design.json --build $(SP_DEMO_DIR)/swap/trace --test tokens --test modes \
-	  > $(SP_DEMO_DIR)/swap/trace.log 2>&1
-	grep -E "^FAIL +tokens +m_axis frame [0-9]+ row [0-9]+ record [0-9]+ differs" $(SP_DEMO_DIR)/swap/trace.log
-	grep -E "^PORT TRACE FAIL " $(SP_DEMO_DIR)/swap/trace.log
-	@echo "port-trace-sp-demo: the record comparison failed on the swapped records, as it must"
+	  --candidate $(SP_DEMO_DIR)/flip/design.json --build $(SP_DEMO_DIR)/flip/trace --test tokens --test modes \
+	  > $(SP_DEMO_DIR)/flip/trace.log 2>&1
+	grep -E "^FAIL +tokens +m_axis frame [0-9]+ row [0-9]+ record [0-9]+ differs" $(SP_DEMO_DIR)/flip/trace.log
+	grep -E "^PORT TRACE FAIL " $(SP_DEMO_DIR)/flip/trace.log
+	@echo "port-trace-sp-demo: the record comparison failed on the inverted bit, as it must"
 
-single-port-demos: single-port-starve-demo single-port-handoff-demo single-port-overflow-demo port-trace-sp-demo
+single-port-demos: single-port-starve-demo single-port-sharing-demo single-port-write-demo single-port-handoff-demo \
+  port-trace-sp-demo

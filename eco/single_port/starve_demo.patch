@@ -1,25 +1,19 @@
-Grant wait demonstration: the staging arbiter never grants engine 1
+Grant wait demonstration: engine 1 is left out of the staging requests
 
 This patch is applied to a copy of the single-port sources, never to the sources themselves. The
-arbiter leaves requester 2 (engine 1) out of every grant, so engine 1 waits for its first beat for
-ever and the check on each reader's grant wait must stop the bench.
+requests that the ring write's turn passes to the arbiter leave out requester 2 (engine 1), so
+engine 1 waits for its first beat for ever and the check on each reader's grant wait must stop the
+bench.
 
---- a/rtl/edec_stage_arbiter.sv
-+++ b/rtl/edec_stage_arbiter.sv
-@@ -11,10 +11,14 @@
+--- a/rtl/edec_stage_ctrl.sv
++++ b/rtl/edec_stage_ctrl.sv
+@@ -133,7 +133,8 @@
  
-   logic [REQUESTERS-1:0] above;
-   logic [REQUESTERS-1:0] masked;
-+  logic [REQUESTERS-1:0] served;
-+
-+  // Mutant: requester 2 (engine 1) is never granted.
-+  assign served = request & ~(REQUESTERS'(1) << 2);
+   // Grant one read in each cycle that the ring write leaves free. The write goes first whenever the
+   // FIFO offers a beat, so the FIFO drains exactly as with a port of its own.
+-  assign request = ring_wr_valid ? '0 : eligible;
++  // Mutant: requester 2 (engine 1) never reaches the arbiter.
++  assign request = ring_wr_valid ? '0 : eligible & ~(REQUESTERS'(1) << 2);
  
-   // prefer requesters above the last grant, then wrap
--  assign masked = request & above;
--  assign grant = |masked ? masked & (~masked + 1'b1) : request & (~request + 1'b1);
-+  assign masked = served & above;
-+  assign grant = |masked ? masked & (~masked + 1'b1) : served & (~served + 1'b1);
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
+   edec_stage_arbiter #(
+     .REQUESTERS(REQUESTERS)
