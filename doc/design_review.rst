@@ -634,8 +634,9 @@ resets.
        offers a beat, as release 1.3's write port does, and reads take the
        cycles left in round-robin order, one outstanding each.
      - every run of the locked testbench on the patched RTL (12 of 12,
-       ``make single-port-bench``), the assertions on each grant's wait and
-       on the FIFO's overflow with their failing demonstrations (``make
+       ``make single-port-bench``), the assertions on each grant's wait, on
+       reads in a ring write cycle and on the ring write's port cycle, each
+       seen failing on a mutant of the changed staging logic (``make
        single-port-demos``), and 337 cycles a macroblock on the workload
        before and after
      - closed
@@ -651,8 +652,9 @@ resets.
        write. The assertion covers every context from either source.
      - the handoff assertion in every bench and directed run, with 1, 2, 4
        and 8 partitions and runs of skipped macroblocks (``make
-       single-port-directed``), and its failing demonstration on a ring read
-       delayed by one turn (``make single-port-handoff-demo``)
+       single-port-directed``), and its failing demonstration on the
+       producer's write taking the turn before its consumer's read (``make
+       single-port-handoff-demo``)
      - closed
    * - 62
      - A north-row macro over the header decoder's corner: with

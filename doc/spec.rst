@@ -1354,7 +1354,9 @@ In *L* cycles the FIFO can pop at most its 8 beats and the 0.817 *L* + 1 beats
 that arrive meanwhile, so a run of writes lasts at most 49 cycles. Round robin
 grants a reader that can read within five free cycles, so its wait stays
 under 5 × 50 = 250 cycles. An assertion in ``edec_stage_ctrl`` fails any wait
-of 250 cycles, and a second one any read granted in a write cycle. An engine's
+of 250 cycles, a second one any read granted in a write cycle, and a third
+any beat that the ring write takes but does not put on the port in the next
+cycle, at its address and with its data. An engine's
 window already waits on its ready flag whenever its ring runs empty, so a
 longer wait costs throughput only.
 

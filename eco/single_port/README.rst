@@ -27,7 +27,8 @@ File                         Content
 ``handoff.patch``            ``u_handoff`` on RM_IHPSG13_1P_512x32: phase *e* to consumer *e*'s
                              read, else its producer's write, and the context bound over every
                              context from either source
-``fifo_check.patch``         the check that the stream FIFO never takes a beat while full
+``ring_write_check.patch``   the check that every beat the ring write takes is on ``u_stage``'s
+                             port in the next cycle, at its address and with its data
 ``two_port_wrappers.patch``  removes the two-port wrappers, which nothing instantiates any more
 ``models.f``                 the simulator's model list for release 1.3's memories and the
                              derivative's, passed to the bench scripts as ``BENCH_MODELS``
@@ -43,8 +44,11 @@ File                         Content
                              copy in ``build/sp/directed``
 ``make_cases.py``            the directed runs' cases, written to ``build/sp/cases`` by the
                              reference model
-``*_demo.patch``             mutants for the demonstrations only: a starved reader, a ring read
-                             one turn late, a push into a full FIFO, and two swapped records
+``*_demo.patch``             mutants of the derivative's own logic for the demonstrations only:
+                             a reader left out of the staging requests, requests held back by
+                             the previous cycle's write, a ring write one cycle late, the
+                             producer's write ahead of the consumer's read in a handoff turn,
+                             and one staging bit written inverted
 ===========================  ====================================================================
 
 Each patch begins with a short text that gives the reason of each hunk, and ``patch`` skips that
@@ -62,14 +66,18 @@ Target                         What runs                                        
                                and 8 partitions with runs of skipped macroblocks, with and  records against the model
                                without backpressure, and resets of either domain and
                                aborts against every kind of pending access
-``single-port-starve-demo``    the ``tokens`` run with reader 2 never granted               fails on
+``single-port-starve-demo``    the ``tokens`` run with reader 2 left out of the requests    fails on
                                                                                             ``grant_within_250_cycles``
-``single-port-handoff-demo``   the ``tokens`` run with every ring read one turn late        fails on
-                                                                                            ``context_within_6_cycles``
-``single-port-overflow-demo``  the ``dma`` run with pushes into a full FIFO                 fails on ``no_overflow``
+``single-port-sharing-demo``   the ``tokens`` run with the requests held back by the        fails on the check that no read
+                               previous cycle's write                                       is granted in a ring write cycle
+``single-port-write-demo``     the ``tokens`` run with each ring write a cycle late and     the bench passes; fails on
+                               reads kept out of that cycle                                 ``ring_write_next_cycle`` alone
+``single-port-handoff-demo``   the ``modes`` run with the producer's write taking the       the bench passes; fails on
+                               turn before its consumer's read                              ``context_within_6_cycles``
 ``port-trace-sp``              every locked run against release 1.3's RTL, by record        11 of 12 equal; ``reset_both``
                                (``m_axis`` row by row)                                      differs (below)
-``port-trace-sp-demo``         two swapped coefficient records                              fails on the swapped record
+``port-trace-sp-demo``         bit 0 written inverted at staging address 60 (ring 1)        fails on the first record that
+                                                                                            differs
 =============================  ===========================================================  ===============================
 
 The record comparison cannot match ``reset_both``: that run draws its DMA gaps and its reset

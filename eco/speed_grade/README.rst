@@ -48,6 +48,8 @@ File                            Content
 ``engine_config_gate.patch``    a clock gate on each engine's copy of the configuration
 ``idle_demo.patch``             one more idle cycle before each token, for the assertion's
                                 demonstration only
+``trace_demo.patch``            one cycle more before the first bool of each macroblock's first
+                                token, for the port trace's demonstration only
 ``source.mk``                   copies ``build/error_clear/src/rtl`` and ``tb`` to ``build/fast/src``,
                                 applies the first five patches in order, refusing any offset or fuzz,
                                 checks the testbench against release 1.3's and writes
@@ -72,6 +74,10 @@ Steps
    four-state bench script (``scripts/bench_four_state.py``). The target passes only if that run
    fails in ``edec_engine_token.sv`` and its log names the check
    ``next_token_within_3_cycles``.
+#. ``make port-trace-demo`` applies ``trace_demo.patch`` on top of the series in
+   ``build/port_trace/first_token`` and compares every entry of the bench on that copy with
+   release 1.3 (``scripts/port_trace.py``). The target passes only if every run of the copy passes
+   the bench and the comparison fails (``scripts/README.rst``).
 
 The patches
 -----------
@@ -147,3 +153,9 @@ edge.
 ``idle_demo.patch`` adds the state ``TOKEN_HOLD`` between ``TOKEN_WAIT`` and ``TOKEN_SPLIT``, so
 every token has three idle cycles before its first bool. On that copy the ``tokens`` run still
 passes the bench's own checks, so the assertion is what catches the extra cycle.
+
+``trace_demo.patch`` holds the first split of each macroblock's first token for one cycle after
+``TOKEN_WAIT`` has set ``first_bool``, as a first bool that waited for the probability register
+would. A macroblock's first token follows no token, so the idle-cycle assertion does not see it,
+and every record keeps its content and order. Only the cycle in which records leave changes, which
+the port trace finds.

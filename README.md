@@ -38,9 +38,11 @@ place of two two-port ones), `u_flag_queue` and `u_handoff` on single-port macro
 - The RTL is release 1.3's with five patches (`eco/single_port`): the ring write takes the staging port whenever the
   FIFO offers a beat and the five readers take the cycles left in round robin; the header decoder writes the flag queue
   in any cycle that no read takes; the handoff wheel gives phase e to consumer e's read, else to its producer's write;
-  and checks on each grant's wait, the port's sharing, the FIFO's overflow and every handoff context. Every locked
-  bench run passes unchanged, with 337 cycles a macroblock as before, five directed runs cover the cases of the plan,
-  and each new check was seen failing on a mutant (`make single-port-bench`, `single-port-directed`,
+  and checks on each grant's wait, on reads in a ring write cycle, on the ring write reaching the port in the cycle
+  after its beat, and on every handoff context. Every locked bench run passes unchanged, with 337 cycles a macroblock
+  as before, and five directed runs cover the cases of the plan. Each of the four checks, and the record comparison
+  against release 1.3, was seen failing on a mutant of the derivative's own logic, the ring write check and the
+  handoff bound on mutants that the bench itself passes (`make single-port-bench`, `single-port-directed`,
   `single-port-demos`).
 - The floorplan keeps the compact derivative's south row and density, ends the north row at engine 3's east edge and
   leaves the whole core height east of it to the header decoder. Three north rows were judged at placement and global
@@ -207,7 +209,9 @@ signed off, and `edec`, `edec_rev2` and `edec_compact` stay as released:
   into its second cycle with a three-way select into the multiply, both outcomes of the compare normalized beside it,
   each engine's own copy of the frame configuration on a clock gate of its own, and an assertion of at most two idle
   cycles between tokens. The locked bench passes every run unchanged with 337 cycles a macroblock, and the port trace
-  of every run equals release 1.3's record for record (`make port-trace-fast`).
+  of every run equals release 1.3's record for record (`make port-trace-fast`). The assertion fails on a mutant with
+  one more idle cycle before each token (`make speed-grade-idle-demo`), and the port trace on a mutant of the token
+  logic whose every bench run passes, one that holds each macroblock's first token for a cycle (`make port-trace-demo`).
 - The flow (Kettledrum-EDEC specification, Speed grade) times both corners on sign-off's RC scaling with no setup held
   in hand, clocks the 13 SRAMs 0.42 ns ahead of the registers on branches of their own, fences each engine over its
   pair during global placement, hangs each engine on one tap, and repairs the routed layout once more on its own
@@ -380,8 +384,9 @@ the design off.
 | `make speed-grade-source`, `fast`, `fast-place`, `fast-route-global` | the speed grade's patched sources (`eco/speed_grade/README.rst`), and its layout from its own synthesis to `build/fast/flow/final.gds`, or to placement or global routing |
 | `make fast-groups`, `fast-groups-final`, `fast-congestion`, `fast-layout-picture` | the speed grade's slack by path group at global routing and on the final layout, its congestion map and its layout picture |
 | `make own-checks-fast`, `views-fast`, `port-trace-fast`, `compare-slack-fast` | the speed grade's own checks, its hand-off views in `build/views/edec_fast`, the port trace against release 1.3 over every bench run, and the flow's slack against sign-off's |
+| `make speed-grade-idle-demo`, `port-trace-demo` | the idle-cycle assertion and the port trace seen failing on mutants of the speed grade's token logic |
 | `make single-port-source`, `sp`, `sp-place`, `sp-route-global` | the single-port derivative's patched sources (`eco/single_port`), and its layout from its own synthesis to `build/sp/flow/final.gds`, or to placement or global routing |
-| `make single-port-bench`, `single-port-directed`, `single-port-demos`, `port-trace-sp` | every locked bench run on the patched RTL with its figures, the directed runs, the new checks seen failing on mutants, and the record comparison against release 1.3 |
+| `make single-port-bench`, `single-port-directed`, `single-port-demos`, `port-trace-sp` | every locked bench run on the patched RTL with its figures, the directed runs, the four new checks and the record comparison seen failing on mutants of the derivative's own logic, and the record comparison itself against release 1.3 |
 | `make formal-ring-sp-all`, `formal-ring-sp-survivor`, `formal-mutants-fast` | the ring-full proof on the single-port RTL and on its mutant survivor 14, and the mutant proofs on the speed grade's RTL |
 | `make sp-groups`, `sp-groups-final`, `sp-congestion`, `sp-layout-picture`, `own-checks-sp`, `views-sp` | the derivative's slack by path group, congestion map, layout picture, own checks (`compare-slack-sp`, `sram-slack-sp`, `compare-pins-sp` among them) and hand-off views in `build/views/edec_sp` |
 | `make sram-slack`, `sram-slack-fast` | worst setup and hold at the SRAM inputs of a routed layout, apart from the rest, at both corners |
