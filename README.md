@@ -32,9 +32,10 @@ place of two two-port ones), `u_flag_queue` and `u_handoff` on single-port macro
   (`runs/sp4.rst`). `signoff run --release` then passed on it (run `release16`), and `make signoff` on a clean clone
   of the release's checkout, 8b1ae56, signed off all five configurations and exited 0 (run `final16`). Its own checks passed: outline and
   utilization, port-register spread, clock latency and skew at slow and fast, scan shift through the eight chains, the
-  four-state reset check on its netlist, the power breakdown, the spare report, the handoff report, the cell area by
-  kind, the slack by path group, the SRAM inputs' slack apart, the flow against sign-off on the worst 20 endpoints,
-  and the pin comparison against `edec_compact` (every pin on its edge and layer, in its order).
+  four-state reset check on its netlist, the power breakdown, the spare report and the pin comparison against
+  `edec_compact` (every pin on its edge and layer, in its order). Its reports, which set no bar on their figures, were
+  written: the handoff report, the cell area by kind, the slack by path group, the SRAM inputs' slack apart and the
+  flow against sign-off on the worst 20 endpoints.
 - The RTL is release 1.3's with five patches (`eco/single_port`): the ring write takes the staging port whenever the
   FIFO offers a beat and the five readers take the cycles left in round robin; the header decoder writes the flag queue
   in any cycle that no read takes; the handoff wheel gives phase e to consumer e's read, else to its producer's write;
@@ -203,8 +204,9 @@ signed off, and `edec`, `edec_rev2` and `edec_compact` stay as released:
   checks passed: outline and
   utilization, port-register spread, clock latency and skew at slow and fast with the SRAMs' scheduled advance reported
   apart, scan shift through the eight chains, the four-state reset check on its netlist, the power breakdown, the spare
-  report, the handoff report, the cell area by kind, the slack by path group, the flow against sign-off on the worst
-  20 endpoints, the port trace against release 1.3 over every bench run, and 0 moved pins against `edec_compact`.
+  report, the port trace against release 1.3 over every bench run, and 0 moved pins against `edec_compact`. Its
+  reports, which set no bar on their figures, were written: the handoff report, the cell area by kind, the slack by
+  path group and the flow against sign-off on the worst 20 endpoints.
 - The RTL is release 1.3's with five patches (`eco/speed_grade/README.rst`): the bool loop's probability select moved
   into its second cycle with a three-way select into the multiply, both outcomes of the compare normalized beside it,
   each engine's own copy of the frame configuration on a clock gate of its own, and an assertion of at most two idle
