@@ -83,3 +83,4 @@ sp3,2026-12-26,6f8f63e,global route (edec_sp),0.149,,0.150,0,,1100658,u_handoff 
 sp4,2026-12-26,0cbd875,whole sign-off (edec_sp),0.356,0.000,0.127,0,0,1116444,single-port derivative on sp2's north row with the routed repair stage: SIGNOFF PASS with every goal (39.29 mW; cell area 1116444 um2; die 3102812 um2; 337 cycles a macroblock); recorded; own checks and views pass
 release16,2026-12-26,1c5ba7d,release sign-off (edec_sp),0.356,0.000,0.127,,0,1116444,signoff run --release on sp4's layout: SIGNOFF PASS (30 checks) with every recorded figure within 2%; views of sp4's layout pass every view check
 final16,2026-12-26,8b1ae56,make signoff end to end (both revisions and three derivatives),0.356,0.000,0.127,,0,1116444,release 1.6's checkout on a clean clone: every final DEF byte-identical to eco13's compact2's fast6's and sp4's; edec and edec_rev2 SIGNOFF PASS (31 checks each) and edec_compact edec_fast and edec_sp SIGNOFF PASS (30 checks each) with the record check; own checks and the four mask comparisons pass; exit 0 after 197 minutes
+sp5,2026-12-26,2450578,whole sign-off (edec_sp),0.356,0.000,0.127,,0,1116444,ring write check in place of the stream FIFO check (which could not fail) and demonstrations on mutants of the changed logic: netlist and final DEF byte-identical to sp4; SIGNOFF PASS (30 checks) with the record check; mutants 27/30 and 19/20 with sp4's survivors; local CI 18 of 18
