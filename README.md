@@ -190,8 +190,9 @@ byte-identical to eco13's, compact2's, fast6's and sp4's, so the released stages
 
 Since the release, the derivative's RTL copy carries the ring write check in place of the stream FIFO's check, which
 could not fail, and every demonstration of releases 1.5 and 1.6 runs a mutant of the logic that its change touched.
-The synthesized netlist and the final DEF are byte-identical to sp4's, and run `sp5` (`make signoff-edec_sp` on the build of
-commit 2450578's sources) ended in `SIGNOFF PASS` with 30 checks, every recorded figure equal to sp4's (`runs/sp5.rst`).
+The synthesized netlist and the final DEF are byte-identical to sp4's, and run `sp5` (`make signoff-edec_sp` on the
+build of commit 2450578's sources) ended in `SIGNOFF PASS` with 30 checks, every recorded figure equal to sp4's
+(`runs/sp5.rst`).
 
 ## Release 1.5
 
