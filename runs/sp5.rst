@@ -98,7 +98,7 @@ in control logic, with sp4's survivors 2, 3, 14 and 100, so the assertion moved 
 the four-state simulator the new assertion held in the twelve locked runs (``make
 single-port-bench``, 12 of 12, 337 cycles a macroblock on both sides) and in the five directed
 runs (``make single-port-directed``, 5 of 5), with no error in any log. Local CI on a clean clone
-of commit 7d1776f with an empty HOME passed all 18 steps, the changed ``single_port_demos`` step
+of commit 79c98c4 with an empty HOME passed all 18 steps, the changed ``single_port_demos`` step
 among them.
 
 What was not run
